@@ -272,7 +272,7 @@ def test_drift_saturation():
 
 
 def test_tracking_loop():
-    config = model.TrackConfig()
+    config = model.TrackConfig(offset_shift=1, drift_shift=4)
     state = model.TrackState()
 
     update = model.track_update(state, dict(index=2047, valid=False), False, 14, config)

@@ -402,8 +402,8 @@ def offset_step(offset, drift, track_delta=0, track_drift=None,
 
 @dataclass
 class TrackConfig:
-    offset_shift: int = 1
-    drift_shift: int = 4
+    offset_shift: int = 2
+    drift_shift: int = 10
     valid_shift: int = 3
     loss_count: int = 4
     w_trk: int = 11

@@ -356,8 +356,8 @@ module tsync_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_gain <= 4'd1;
-      drift_gain  <= 5'd4;
+      offset_gain <= 4'd2;
+      drift_gain  <= 5'd10;
       valid_shift <= 3'd3;
       loss_count  <= 4'd4;
     end else if (loop_write) begin

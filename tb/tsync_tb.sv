@@ -46,7 +46,7 @@ module tsync_tb;
   localparam logic [31:0] SOURCE_RESET  = 32'h0000_0100;
   localparam logic [31:0] ACQUIRE_RESET = LANES == 1 ? 32'h0000_0F0E : 32'h0000_0E0E;
   localparam logic [31:0] TRACK_RESET   = LANES == 1 ? 32'h0000_0C08 : 32'h0000_0B08;
-  localparam logic [31:0] LOOP_RESET    = 32'h0403_0401;
+  localparam logic [31:0] LOOP_RESET    = 32'h0403_0A02;
 
   // ring status codes
   localparam logic [7:0] DONE     = 8'h01;

@@ -88,8 +88,8 @@ class Config:
     w_acq: int = 14
     k_trk: int = 8
     w_trk: int = 11
-    offset_shift: int = 1
-    drift_shift: int = 4
+    offset_shift: int = 2
+    drift_shift: int = 10
     valid_shift: int = 3
     loss_count: int = 4
 
