@@ -52,6 +52,7 @@ module tsync_tb;
   localparam logic [7:0] DONE     = 8'h01;
   localparam logic [7:0] REFUSED  = 8'h02;
   localparam logic [7:0] IN_RESET = 8'h03;
+  localparam logic [7:0] BUSY     = 8'h04;
   localparam logic [7:0] NO_REPLY = 8'hEE;
 
   // case events
@@ -73,13 +74,17 @@ module tsync_tb;
   real     period_ns = 8.70;
   realtime core_rise = 0;
   realtime ring_rise = 0;
+  bit      core_stopped = 0;
 
+  // A stopped core clock skips its pulses, so it restarts on the same grid
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      core_rise = $realtime;
-      clk_core  = 1;
+      if (!core_stopped) begin
+        core_rise = $realtime;
+        clk_core  = 1;
+      end
       #(period_ns / 2.0);
       clk_core  = 0;
     end
@@ -733,6 +738,23 @@ module tsync_tb;
     end
   endtask
 
+  // Write rules of ACQUIRE and TRACK, as the specification states them
+  function automatic bit config_rule(int k_acq, int w_acq, int k_trk, int w_trk);
+    longint correlation;
+    longint left;
+    correlation = LANES == 1 ? 30_000 : 15_000;
+    if (w_acq < int'(ACQUIRE_RESET[12:8]) || w_acq > 20) return 0;
+    if (w_trk < int'(TRACK_RESET[12:8]) || w_trk > 17) return 0;
+    if (k_acq > k_trk + 6) return 0;
+    left = (k_acq == 0 ? 0 : longint'(1) << (k_acq - 1))
+         + (((longint'(1) << (w_acq - 1)) + correlation + (longint'(1) << (w_trk - 1))) >>> 3);
+    return left <= 127 * (longint'(1) << k_trk);
+  endfunction
+
+  function automatic logic [31:0] window_word(int k, int w);
+    return {19'h0, 5'(w), 3'h0, 5'(k)};
+  endfunction
+
   task automatic generation_step(logic [6:0] address, logic [31:0] data, logic [7:0] status,
                                  int steps);
     logic [31:0] earlier;
@@ -748,6 +770,7 @@ module tsync_tb;
 
   task automatic test_registers();
     logic [31:0] data;
+    int          boundary_acquire [2][2] = '{'{12, 15}, '{14, 18}};
 
     power_on();
     load_twiddles();
@@ -779,6 +802,32 @@ module tsync_tb;
     ring_write(TRACK, {TRACK_RESET[31:8], 8'h04}, REFUSED);
     expect_read(TRACK, TRACK_RESET);
     expect_read(ACQUIRE, {ACQUIRE_RESET[31:8], 8'h0A});
+
+    // drift rule near its boundary, TRACK swept under two ACQUIRE settings.
+    // At one lane k_acq 12, w_acq 15 passes k_trk 6 with w_trk 12 by 26 and
+    // refuses w_trk 13; k_acq 14, w_acq 18 passes k_trk 8 with w_trk 16 by 90.
+    foreach (boundary_acquire[i]) begin
+      int          k_acq;
+      int          w_acq;
+      logic [31:0] track;
+      k_acq = boundary_acquire[i][0];
+      w_acq = boundary_acquire[i][1];
+      ring_write(ACQUIRE, window_word(k_acq, w_acq),
+                 config_rule(k_acq, w_acq, 8, int'(TRACK_RESET[12:8])) ? DONE : REFUSED);
+      track = TRACK_RESET;
+      for (int k_trk = 4; k_trk <= 10; k_trk++) begin
+        for (int w_trk = int'(TRACK_RESET[12:8]) - 1; w_trk <= 18; w_trk++) begin
+          if (config_rule(k_acq, w_acq, k_trk, w_trk)) begin
+            ring_write(TRACK, window_word(k_trk, w_trk));
+            track = window_word(k_trk, w_trk);
+          end else begin
+            ring_write(TRACK, window_word(k_trk, w_trk), REFUSED);
+          end
+        end
+      end
+      expect_read(TRACK, track);
+      ring_write(TRACK, TRACK_RESET);
+    end
 
     // field widths
     ring_write(SOURCE, 32'hFFFF_FFFF);
@@ -836,6 +885,25 @@ module tsync_tb;
     hop_check(8'h02);
     hop_check(8'hFF);
     expect_read(CONTROL, 0);
+
+    // crossing held up by a stopped core clock
+    // The read raises the request and gets no result by its status byte. The
+    // write after it finds the request still up, so it is answered busy and
+    // must change nothing, although the core restarts during its transfer.
+    ring_write(LOOP, 32'h0402_0503);
+    @(negedge clk_core);
+    core_stopped = 1;
+    ring_read(ID, data, BUSY);
+    fork
+      ring_write(LOOP, 32'h0401_0604, BUSY);
+      begin
+        wait_ring(8);
+        core_stopped = 0;
+      end
+    join
+    expect_read(LOOP, 32'h0402_0503);
+    expect_read(ID, ID_VALUE);
+    ring_write(LOOP, LOOP_RESET);
 
     // a write that a core reset overlaps
     fork
@@ -975,6 +1043,31 @@ module tsync_tb;
       end
       wait_ring(8);
       expect_read(LOOP, LOOP_RESET);
+    end
+
+    // an offset commit against a core reset in each cycle around its access
+    for (int i = 0; i < 16; i++) begin
+      free_sure = 0;
+      ring_write(DRIFT, 32'h0001_0000 + i);
+      ring_write(OFFSET_LOW, 32'h5555_0000 + i);
+      fork
+        begin
+          u_ring.access(1, OFFSET_HIGH, 32'h0000_0777 + i, 8'h00, status, data);
+        end
+        begin
+          wait_ring(6);
+          wait_core(i);
+          core_reset(0.2 + 0.1 * (i % 7));
+          free_sure = 1;
+        end
+      join
+      if (status !== DONE && status !== IN_RESET) begin
+        fail($sformatf("core reset %0d cycles into an offset commit: status %02x", i, status));
+      end
+      wait_ring(8);
+      expect_read(OFFSET_LOW, 0);
+      expect_read(OFFSET_HIGH, 0);
+      expect_read(DRIFT, 0);
     end
 
     // writes whose transfer starts around a core reset

@@ -628,7 +628,8 @@ def first_after_reset(lanes, trial=0):
 
 
 def drift_limit(lanes, trial=0):
-    """Largest tracking errors drive the drift to both limits, then lock is lost."""
+    """Largest tracking errors drive the drift to both limits, a valid result
+    one short of the loss count keeps lock, then lock is lost."""
     facts = FACTS[lanes]
     # k_trk so that an error of 127 bins shifted by w_trk still exceeds 2^31
     config = settings(lanes, k_trk=9 + facts.shortest()[1], drift_shift=0)
@@ -642,9 +643,10 @@ def drift_limit(lanes, trial=0):
     base = Traffic(rng, config, 300, acquire_close - 40, t0=0x3000_0000_0000,
                    true_offset=truth, true_drift=drift0 / 65536.0)
     track_start = acquire_close + facts.latency_2048 + facts.mode_window
-    loss = track_start + (2 + config.loss_count) * (1 << config.w_trk) + facts.latency_256
+    windows = 2 + 2 * config.loss_count
+    loss = track_start + windows * (1 << config.w_trk) + facts.latency_256
     end = loss + (1 << config.w_acq) + facts.latency_2048 + 600
-    bins = {0: 127, 1: -128}
+    bins = {0: 127, 1: -128, 1 + config.loss_count: 3}
     k = config.k_trk
 
     def crafted(t, offset, force):
@@ -691,7 +693,8 @@ def drift_limit(lanes, trial=0):
     assert 0x7FFF_FFFF in drifts and -0x8000_0000 in drifts, drifts
     kinds = ["A" if not r["window"]["small"] else "T" if r["result"]["valid"] else "t"
              for r in case.results if r["accepted"]]
-    if "".join(kinds) != "ATT" + "t" * config.loss_count + "A":
+    expected = "ATT" + "t" * (config.loss_count - 1) + "T" + "t" * config.loss_count + "A"
+    if "".join(kinds) != expected:
         raise Unsuitable(f"results {kinds}")
     if case.results[-1]["result"]["valid"] or case.state.mode != "acquisition":
         raise Unsuitable("no invalid acquisition after the loss of lock")
