@@ -81,8 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tsync_func.sdc",
-      "constraints/tsync_shift.sdc"
+      "constraints/tsync_func.sdc"
     ]
   },
   "goal": {

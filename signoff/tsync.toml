@@ -23,6 +23,54 @@ name = "shift"
 sdc  = ["constraints/tsync_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# The scan ports abut the next copy like the tag bus, so they take its
+# budget in both modes.
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# In shift mode the neighbour copies shift too, and the tag and ring
+# ports keep their functional budgets.
+[[timing.port]]
+name      = "tag_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "tag_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 18.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
 
