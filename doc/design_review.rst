@@ -1,0 +1,198 @@
+.. ------------------------------------------------------------------
+.. design_review.rst    review findings on the choshi-TSYNC plan
+.. ------------------------------------------------------------------
+
+==========================
+choshi-TSYNC Design Review
+==========================
+
+The plan of choshi-TSYNC was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Each fault is kept below with its failing case, its severity, the fix now in
+the specification and the test or run that covers it. DR1 to DR12 come from
+that review. DR13 to DR17 were found on a second reading of the fixed plan.
+
+The last column names model tests by their place in ``model/test_model.py``,
+bench runs by their ``+test`` argument, and flow stages by their make
+target. Every bench run checks each tag at the east pins. The runs workload,
+lock, first, drift and registers also compare the result registers with the
+reference model bit for bit.
+
+Table 1 lists the findings.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A second transform of the same kind ran on bit-reversed data, so for
+       N = 4 with local [1, 0, 0, 0] and remote [0, 1, 0, 0] the real parts
+       came out [0, 0, 2, 2] instead of [0, 0, 0, 4].
+     - high
+     - Forward decimation in frequency (natural in, bit-reversed out), inverse
+       decimation in time (bit-reversed in, natural out), both forms in each
+       lane.
+     - ``model/test_model.py::test_four_point_delay``,
+       ``model/test_model.py::test_known_delay_8``,
+       ``model/test_model.py::test_known_delay``,
+       ``model/test_model.py::test_numpy_agreement``, ``+test=workload``,
+       ``+test=lock``
+   * - DR2
+     - With hash columns taken by bit index mod 3, Z[2] and Z[2046] fell in
+       one bank, and 292 of 1,023 separation pairs collided at 2,048 points.
+     - medium
+     - Bit 0 takes the column (1,0) and bits 1 onwards repeat (0,1), (1,0),
+       (1,1). The separation pass handles one pair per cycle, which reads two
+       banks and writes two.
+     - ``model/test_model.py::test_bank_conflicts``,
+       ``model/test_model.py::test_bank_columns``, and the bit-exact full
+       correlations of ``+test=workload`` and ``+test=lock``. No assertion
+       on the bank ports exists in the RTL.
+   * - DR3
+     - An acquisition update landed 12,500 cycles into the next 2,048-point
+       window, whose result then reached a controller in tracking and read
+       index 2,047 as 1,791 bins.
+     - high
+     - A mode change abandons the window in flight and opens the next in a
+       clear bank. Windows carry N, k and a generation, stale results are
+       discarded, and window minima are enforced.
+     - ``model/test_model.py::test_tracking_loop``, ``+test=workload``
+       (tracking windows from the mode change), ``+test=lock`` (windows at
+       the one-lane minima, shorter windows refused), ``+test=drift`` (loss
+       of lock and new acquisition), ``+test=registers`` (generation
+       events)
+   * - DR4
+     - With k = 17 in acquisition and k = 8 in tracking, a residual of
+       +100 ns wrapped to -31.07 ns and the loop settled 131 ns wrong while
+       reporting lock.
+     - high
+     - Writes with k_acq above k_trk + 6 are refused, and the acquisition
+       range is stated.
+     - ``model/test_model.py::test_config_rules``, ``+test=lock``
+       (acquisition residual of more than 60 tracking bins, writes past
+       k_trk + 6 refused)
+   * - DR5
+     - round(1.0 x 2^15) wraps to 0x8000, which is -1.0, and negated every
+       butterfly of the span-1 pass.
+     - medium
+     - The angles 0 and pi/2 are fed to the multiplier as the exact constants
+       (32768, 0) and (0, 32768) on its 17-bit operand, which gives the same
+       result as a bypass. The table holds m = 1 to 255.
+     - ``model/test_model.py::test_bypass_is_exact``,
+       ``model/test_model.py::test_twiddle_symmetry``, ``+test=workload``,
+       ``+test=lock``
+   * - DR6
+     - The binner banks were never cleared, so the first correlation after
+       power-up was noise with a mean near 33 M, and old counts added a false
+       peak at lag 0 after a core reset.
+     - medium
+     - Both banks are cleared after the core reset is released, and
+       STATUS.ready shows when counting starts.
+     - ``+test=first`` (core reset inside a correlation, then the first
+       correlation after the reset), ``+test=reset_both`` (STATUS.ready at
+       the first window)
+   * - DR7
+     - A ring reset cleared the request after the core's first synchronizer
+       flop had caught it, and the core wrote zero to register 0.
+     - high
+     - Four-phase handshake, hold registers without reset loaded only while
+       idle, request withdrawn on core reset, core acting only on a rise from
+       low, and ``rst_core_n`` of at least 160 ns.
+     - ``+test=reset_ring``, ``+test=reset_core``, ``+test=reset_both``,
+       ``+test=registers``
+   * - DR8
+     - An asynchronous reset cleared the 55 stage-4 bits with skew before the
+       neighbour's capture edge, and after a ring reset a node took the tail
+       of a packet for a header.
+     - medium
+     - Port registers change only at a clock edge in reset, a copy in core
+       reset accepts no tag, and a node waits for ``ring_in_valid`` low after
+       its reset.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+   * - DR9
+     - The north row with the twiddle table upright needed 1,848 um, which
+       the 52% outline reaches only with 581,000 um2 of cells or more.
+     - high
+     - The twiddle table stands turned (R270) at the east end of the north
+       row, and the south row becomes the widest at 1,589 um.
+     - ``make floorplan``, ``make check`` (flow/check_floorplan.tcl)
+   * - DR10
+     - With empty pockets beside the rows, the lane band ran at 63% in its
+       most congested region at 52% overall.
+     - medium
+     - The FFT sequencer and peak search fill the pocket east of the middle
+       row, and the register file and ring node the pocket east of the south
+       row.
+     - ``make place`` (placement and its congestion report)
+   * - DR11
+     - At the fast corner the abutted hop is about 0.23 ns, so a stage 1
+       clocked 0.2 ns later than the neighbour's stage 4 failed hold, which
+       no single-copy sign-off sees.
+     - medium
+     - Stage 1, stage 4 and the scan chain ends share one branch within
+       0.1 ns, and port delays have a minimum of 0 from the mean clock
+       arrival.
+     - The abutment check of two copies from the Liberty models and the LEF
+       is not built, not run yet. The flow has no clock tree stage yet.
+   * - DR12
+     - A scan chain ending on a clk_ring register met a clk_core register in
+       the next copy, the drift could overflow at large k, and nothing stopped
+       the engine for twiddle loading.
+     - low
+     - Chains start and end on clk_core registers, the drift saturates, and
+       an enable bit gates the engine with twiddle writes refused while set.
+     - ``make check`` (chain ends and lockup latches),
+       ``model/test_model.py::test_drift_saturation``, ``+test=drift``
+       (drift at both limits, TWIDDLE_DATA refused while enabled),
+       ``+test=registers``
+   * - DR13
+     - The k = 0 product of the separation pass, the product of the two
+       total counts, set the scaling of the whole 16-bit block and rounded
+       away the products that carry the peak.
+     - high
+     - Position 0 is written 0 and its product kept as the mean level, and
+       the separation operands are normalized by the largest magnitude
+       outside k = 0.
+     - ``model/test_model.py::test_separation_keeps_peak``,
+       ``model/test_model.py::test_exponent_and_mean``, ``+test=workload``,
+       ``+test=lock``
+   * - DR14
+     - With k_acq = 14, k_trk = 8 and w_acq = 20, a drift of 14.4 ppm moved
+       the offset by 67.5 ns (264 tracking bins) before the first tracking
+       window, so tracking locked on an alias.
+     - high
+     - The uncorrected drift is stated as at most 2^-3 ps per cycle, and
+       writes that break the drift rule (C = 15,000 cycles at two lanes,
+       30,000 at one) are refused.
+     - ``model/test_model.py::test_config_rules``, ``+test=registers``
+   * - DR15
+     - An offset written over the ring during a correlation was followed by
+       that correlation's result, measured against the old offset, which the
+       loop added on top and reported as lock.
+     - high
+     - Every write to offset, drift, a source or a k starts a new generation,
+       which aborts the correlation and abandons the window.
+     - ``+test=registers`` (offset written during a correlation, the stale
+       result never shows)
+   * - DR16
+     - A write packet had its status byte right after its data, so the status
+       passed the node before the crossing could return a result.
+     - medium
+     - The write packet carries eight bytes of room after the data and the
+       status after the room.
+     - ``+test=registers`` and every other bench run, which read the
+       status of each write at byte 14
+   * - DR17
+     - A scan pattern that loaded 0 into a reset synchronizer flop asserted
+       the synchronized reset at capture, which cleared the clk_core or
+       clk_ring registers and lost the pattern.
+     - medium
+     - Every pattern loads 1 into both flops of each reset synchronizer with
+       the reset pins high, as stated in the Integration Notes, section 5.
+     - The pattern rule is part of the Integration Notes. The load, capture
+       and unload simulation of the chains is not built yet.
