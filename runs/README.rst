@@ -1,0 +1,67 @@
+.. ------------------------------------------------------------------
+.. README.rst    run table of the tsync implementation
+.. ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too. Slacks
+are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
+uncertainty. Before the clock tree the clocks are ideal, so the hold column
+only shows what the tree and its repair have to fix. Overflow is the global
+router's total at the end of placement. The DRC column counts the detailed
+router's markers.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+   :widths: 8 14 16 10 10 10 10 10 12
+
+   * - Run
+     - Date
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R1
+     - 2026-12-25
+     - synthesis, both lane counts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 592,544 (2 lanes), 417,692 (1 lane)
+   * - R2
+     - 2026-12-25
+     - placement, 2 lanes, 40 um channel
+     - not recorded
+     - not recorded
+     - not recorded
+     - 3,779
+     - n/a
+     - not recorded
+   * - R3
+     - 2026-12-25
+     - placement, 2 lanes, 100 um channel
+     - +0.29
+     - 0.00
+     - -0.65
+     - 535
+     - n/a
+     - 615,198
+   * - R4
+     - 2026-12-25
+     - placement, 1 lane, 100 um channel
+     - +0.54
+     - 0.00
+     - -0.66
+     - 63
+     - n/a
+     - 440,739
+
+The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst`` and
+``r4_one_lane_placement.rst``.

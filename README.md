@@ -1,0 +1,76 @@
+# choshi-TSYNC
+
+choshi-TSYNC is the time-tag clock synchronizer of an entanglement-distribution
+receiver, hardened as a macro on IHP SG13G2 at 8.70 ns (115 MHz). Every tag of
+the 55-bit tag bus enters on the west edge and leaves on the east edge four
+cycles later, with the remote link's offset added to the remote source's tags.
+Local and remote tags are counted into circular histograms, a memory-based FFT
+cross-correlates them, and a tracking loop keeps offset and drift locked. A
+register ring on its own 25 MHz clock configures the macro. Four copies abut in
+a row on the chip, one per remote link. The design has one butterfly lane
+(`LANES = 1`), about 32,000 cells and seven SRAMs.
+
+![Placed macro, one lane (run R4)](runs/place_lanes1.png)
+
+## Targets and results
+
+The specification's targets against what the runs measured. A run name points
+to its record in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload |
+| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload |
+| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload |
+| Starting utilization | 52% | 52.1% | R4 |
+| Placed setup WNS at slow, 5% OCV | no worse than -0.435 ns | +0.54 ns | R4 |
+| Setup and hold at slow and fast, both modes | met | not run yet | |
+| Clock insertion delay at slow | 2.7 ns | not run yet | |
+| Clock skew | 0.6 ns | not run yet | |
+| Hold buffers | under 8% of cell area | not run yet | |
+| Static IR drop per rail | 3% | not run yet | |
+| Liberty models against extracted timing | 100 ps | not run yet | |
+| Two abutted copies at slow and fast | clean | not run yet | |
+
+The design is not signed off. Sign-off is the installed `signoff` command, and
+only its SIGNOFF PASS counts.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `tsync` |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact reference model and its tests |
+| `tests/cases/` | case files of the testbench and their generator |
+| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and run records |
+
+## Building and testing
+
+The test command is `make test`. It runs the model tests, the sign-off tool's
+function checks (lock, design, bench, mutants, coverage), the flow through
+placement with the floorplan check, and the early sign-off run on the placed
+database. `.ci/run` installs the Python packages and calls it.
+
+The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`
+and `make check`, each leaving a checkpoint in `build/tsync/`. A stage is redone
+when the content of its inputs or its settings change.
+
+Tools needed: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
+(`$PDK_ROOT`), the OpenROAD flow's IHP platform files (`$FLOW_HOME`), and the
+`signoff` command, which is the project's sign-off.
+
+## Status
+
+Closed: the full-size RTL, the bit-exact model, the testbench (nine runs,
+mutants 29 of 30 and 20 of 20, coverage above 90%), the constraints, and the
+flow through placement, where setup is met at the slow corner.
+
+Open: the clock tree, routing, GDS and the whole sign-off run, the project's
+own checks for clocks, hold buffers, IR drop, Liberty models and abutment, and
+RTL freeze with the pin order.
