@@ -56,17 +56,37 @@ if {$scan_cells != [llength $core_flops] + [llength $ring_flops]} {
     error "[expr {$scan_cells - [llength $core_flops] - [llength $ring_flops]}] scan flops are on neither clock"
 }
 
+# A synchronizer's first stage must feed its second stage and nothing
+# else, so the second stage follows it in the chain and the pair moves
+# as one.
+proc second_stage {inst} {
+    set net [pin_net $inst Q]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$inst getName] drives no second stage"
+}
+
+foreach inst [concat $core_flops $ring_flops] {
+    if {[string match *first_stage* [$inst getName]]} {
+        set partner($inst) [second_stage $inst]
+        set paired($partner($inst)) 1
+    }
+}
+
 # ------------------------------------------------------------------
 # Chain ends
 # ------------------------------------------------------------------
 
 # Each chain starts and ends on the clk_core flop nearest to its pins,
-# so the ends sit with the tag registers at the edges. A synchronizer's
-# first stage never ends a chain.
+# so the ends sit with the tag registers at the edges. No synchronizer
+# stage ends a chain.
 proc nearest {flops point} {
     set best ""
     foreach inst $flops {
-        if {[info exists ::used($inst)] || [string match *first_stage* [$inst getName]]} continue
+        if {[info exists ::used($inst)] || [info exists ::partner($inst)] || [info exists ::paired($inst)]} continue
         set d [distance [location $inst] $point]
         if {$best eq "" || $d < $best_distance} {
             set best $inst
@@ -93,20 +113,29 @@ for {set i 0} {$i < $chains} {incr i} {
 set column [expr {40 * [$block getDbUnitsPerMicron]}]
 
 set rest {}
+set total 0
 foreach inst [concat $core_flops $ring_flops] {
-    if {![info exists used($inst)]} {
+    if {![info exists used($inst)] && ![info exists paired($inst)]} {
         lappend rest [list $inst {*}[location $inst]]
+        incr total [expr {[info exists partner($inst)] ? 2 : 1}]
     }
 }
 set rest [lsort -integer -index 2 $rest]
 
-set count [llength $rest]
+# Strips are cut by flop count, a pair counting twice
+set strip_of {}
+set weight 0
+foreach entry $rest {
+    set inst [lindex $entry 0]
+    lappend strip_of [expr {min($chains - 1, $weight * $chains / $total)}]
+    incr weight [expr {[info exists partner($inst)] ? 2 : 1}]
+}
+
 for {set i 0} {$i < $chains} {incr i} {
     set strip [expr {$chains - 1 - $i}]
-    set from [expr {$strip * $count / $chains}]
-    set to   [expr {($strip + 1) * $count / $chains - 1}]
     set cells {}
-    foreach entry [lrange $rest $from $to] {
+    foreach entry $rest index $strip_of {
+        if {$index != $strip} continue
         lassign $entry inst x y
         set band [expr {$x / $column}]
         lappend cells [list $inst $band [expr {$band % 2 ? -$y : $y}]]
@@ -132,7 +161,14 @@ for {set i 0} {$i < $chains} {incr i} {
     if {$insert >= 0} {
         set core_part [linsert $core_part $insert {*}$ring_part]
     }
-    set chain($i) [list $first($i) {*}$core_part $last($i)]
+    set body {}
+    foreach inst $core_part {
+        lappend body $inst
+        if {[info exists partner($inst)]} {
+            lappend body $partner($inst)
+        }
+    }
+    set chain($i) [list $first($i) {*}$body $last($i)]
 }
 
 # ------------------------------------------------------------------

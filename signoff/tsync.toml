@@ -92,3 +92,39 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the four chains stitched after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.cross_request", "u_regs.cross_acknowledge", "u_core_reset.second_stage"]
+reason = "four-phase request and acknowledge, and the core reset seen by the ring node, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cross_address", "u_ring.cross_wdata", "u_ring.cross_write"]
+reason = "hold registers loaded only while the crossing is idle and stable while the request is up; the core acts on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cross_rdata", "u_regs.cross_refused"]
+reason = "read data and result held stable while the acknowledge is up; the ring node takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_ring_n"]
+reason = "ring reset pin, asserted asynchronously and released through the ring reset synchronizer"
