@@ -1,0 +1,39 @@
+// ------------------------------------------------------------------
+// scan_cells.sv    models of the clock gate and lockup latch
+// ------------------------------------------------------------------
+
+// The Liberty view describes the clock gate by a state table, which
+// read_liberty leaves out, and the latch as a plain always block.
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable;
+
+  always_latch
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
+
+module sg13g2_dllrq_1 (
+  input  D,
+  input  GATE_N,
+  input  RESET_B,
+  output Q
+);
+
+  reg state;
+
+  always_latch
+    if (!RESET_B)     state = 1'b0;
+    else if (!GATE_N) state = D;
+
+  assign Q = state;
+
+endmodule
