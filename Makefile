@@ -51,7 +51,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place check ci-flow clean
+.PHONY: synth floorplan pdn place check cts route final gds ci-flow clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/synth.tcl,LANES SYNTH_%,1_synth.v,$(YOSYS) flow/synth.tcl)
@@ -69,10 +69,44 @@ place: pdn
 check: place
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/4_place_check.log
 
+cts: place
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/cts.tcl $(SDC_FUNC),CTS_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/route.tcl $(SDC_FUNC),ROUTE_%,6_route.odb,$(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call stage,6_final,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES,6_final.odb,$(OPENROAD) flow/finish.tcl)
+
+gds: final
+	$(call stage,6_final_gds,$(BUILD_DIR)/6_final.def flow/stream.py,GDS_%,6_final.gds,$(PYTHON_EXE) flow/stream.py)
+
 ci-flow: check
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------
+# Scan and reset checks
+# ------------------------------------------------------------------
+
+# scan-sim shifts, loads, captures and unloads the chains of a database,
+# the placed one unless SCAN_DB names another. xcheck runs Icarus from
+# reset on the Yosys elaboration of the RTL, because Icarus 13 rejects
+# the whole-array assignments of the lane and aborts on the crossbar's
+# and sequencer's indexed packed structs; XCHECK_FROM = rtl reads the
+# RTL directly.
+SCAN_DB      ?= $(BUILD_DIR)/4_place.odb
+SCAN_SIM_DIR ?= build/scan_sim
+XCHECK_DIR   ?= build/xcheck
+export XCHECK_FROM ?= yosys
+
+.PHONY: scan-sim xcheck
+scan-sim: place
+	tests/scan/scan_sim.sh $(SCAN_DB) $(SCAN_SIM_DIR)
+
+xcheck:
+	tests/xcheck/xcheck.sh $(XCHECK_DIR)
 
 # ------------------------------------------------------------------
 # Tests
@@ -92,4 +126,143 @@ test:
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/tsync.toml --early $(BUILD_DIR)/4_place.odb; \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------
+
+# The pin order handed to chip integration, written from the floorplan
+.PHONY: pin-order
+pin-order: floorplan
+	$(OPENROAD) flow/pin_order.tcl
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+# The targets that sign-off does not measure. Each check reads the
+# databases and views named below and fails when one is missing.
+CHECK_DIR     ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_RUN      = THREADS=$(CHECK_THREADS) $(OPENROAD)
+STA            = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+TREE_DB       ?= $(BUILD_DIR)/5_cts.odb
+FINAL_DB      ?= $(BUILD_DIR)/6_final.odb
+FINAL_GDS     ?= $(BUILD_DIR)/6_final.gds
+FINAL_SPEF    ?= $(BUILD_DIR)/6_final.spef
+VIEWS_DIR     ?= $(BUILD_DIR)/views
+MODEL_LEF     ?= $(VIEWS_DIR)/$(DESIGN).lef
+MODEL_slow    ?= $(VIEWS_DIR)/$(DESIGN)_slow.lib
+MODEL_typical ?= $(VIEWS_DIR)/$(DESIGN)_typ.lib
+MODEL_fast    ?= $(VIEWS_DIR)/$(DESIGN)_fast.lib
+LAYER_MAP     ?= $(PLATFORM)/sg13g2.map
+
+# The extraction rules hold one process corner, so every corner reads
+# the same SPEF unless one is named for it.
+SPEF_slow     ?= $(FINAL_SPEF)
+SPEF_typical  ?= $(FINAL_SPEF)
+SPEF_fast     ?= $(FINAL_SPEF)
+
+# The clock check judges the final database once it exists, and the
+# tree database until then.
+CLOCK_DB      ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(TREE_DB))
+HOLD_DB       ?= $(FINAL_DB)
+IR_DB         ?= $(BUILD_DIR)/3_pdn.odb
+IR_SOURCES    ?= flow/checks/ir_sources.toml
+SDC_func       = $(SDC_FUNC)
+SDC_shift      = $(SDC_SHIFT)
+
+# Limits of the specification
+export CLOCK_INSERTION_MAX   = 2.7
+export CLOCK_SKEW_MAX        = 0.6
+export CLOCK_PORT_SPREAD_MAX = 0.1
+export HOLD_SHARE_MAX_PCT    = 8
+export LIBERTY_TOLERANCE_NS  = 0.1
+export OCV_DERATE            = 0.05
+
+# Hold buffers by the names that repair_timing gives them, and every
+# delay cell
+export HOLD_BUFFER_NAMES   = hold[0-9]*
+export HOLD_BUFFER_MASTERS = sg13g2_dlygate*
+
+# Chip straps assumed for the IR feed points
+export IR_STRAP_PITCH  = 100
+export IR_STRAP_WIDTH  = 10
+export IR_STRAP_OFFSET = 25
+
+# $(call check_session,LOG,COMMAND) runs one tool session into its log
+# and shows what the check printed, without the tools' INFO lines.
+define check_session
+{ $(2); } > $(CHECK_DIR)/$(1).log 2>&1 || status=1; \
+grep -v '^\[INFO' $(CHECK_DIR)/$(1).log || true;
+endef
+
+.PHONY: clock-check hold-share topmetal2 liberty-compare abutment ir-sources own-checks
+
+clock-check:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(foreach corner,slow typical fast,$(call check_session,clock_$(corner),CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$(corner) CHECK_SPEF=$(SPEF_$(corner)) $(CHECK_RUN) flow/checks/clock_check.tcl)) \
+	exit $$status
+
+hold-share:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call check_session,hold_share,CHECK_DB=$(HOLD_DB) $(CHECK_RUN) flow/checks/hold_share.tcl) \
+	exit $$status
+
+# The clock-path slew is measured only where a mode's SDC limits it.
+topmetal2:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call check_session,topmetal2_gds,$(PYTHON_EXE) flow/checks/topmetal2.py $(LAYER_MAP) $(FINAL_GDS)) \
+	$(call check_session,topmetal2_db,CHECK_DB=$(FINAL_DB) $(CHECK_RUN) flow/checks/topmetal2.tcl) \
+	$(foreach mode,func shift,$(call check_session,clock_slew_$(mode),CHECK_DB=$(FINAL_DB) CHECK_MODE=$(mode) \
+	    CHECK_SDC=$(SDC_$(mode)) CHECK_SPEF_slow=$(SPEF_slow) \
+	    CHECK_SPEF_typical=$(SPEF_typical) CHECK_SPEF_fast=$(SPEF_fast) $(CHECK_RUN) flow/checks/clock_slew.tcl)) \
+	exit $$status
+
+liberty-compare:
+	@mkdir -p $(CHECK_DIR)/liberty; status=0; \
+	$(foreach corner,slow typical fast,\
+	    $(call check_session,liberty_flat_$(corner),CHECK_DB=$(FINAL_DB) CHECK_CORNER=$(corner) CHECK_SPEF=$(SPEF_$(corner)) \
+	        CHECK_ARCS=$(CHECK_DIR)/liberty/flat_$(corner).tsv CHECK_WRAPPER=$(CHECK_DIR)/liberty/wrapper.v \
+	        $(CHECK_RUN) flow/checks/liberty_flat.tcl) \
+	    $(call check_session,liberty_compare_$(corner),CHECK_CORNER=$(corner) CHECK_MODEL=$(MODEL_$(corner)) \
+	        CHECK_ARCS=$(CHECK_DIR)/liberty/flat_$(corner).tsv CHECK_WRAPPER=$(CHECK_DIR)/liberty/wrapper.v \
+	        THREADS=$(CHECK_THREADS) $(STA) flow/checks/liberty_compare.tcl)) \
+	exit $$status
+
+abutment:
+	@mkdir -p $(CHECK_DIR)/abutment; status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	    $(call check_session,abutment_$(mode)_$(corner),CHECK_CORNER=$(corner) CHECK_MODE=$(mode) \
+	        CHECK_SDC=$(SDC_$(mode)) CHECK_LEF=$(MODEL_LEF) CHECK_MODEL=$(MODEL_$(corner)) \
+	        CHECK_PAIR=$(CHECK_DIR)/abutment/pair.v $(CHECK_RUN) flow/checks/abutment.tcl))) \
+	exit $$status
+
+# The feed points are committed. This writes them afresh and replaces
+# the committed file only where they changed.
+ir-sources:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call check_session,ir_sources,CHECK_DB=$(IR_DB) IR_SOURCES=$(CHECK_DIR)/ir_sources.toml $(CHECK_RUN) flow/checks/ir_sources.tcl) \
+	test $$status -eq 0 || exit 1; \
+	if cmp -s $(CHECK_DIR)/ir_sources.toml $(IR_SOURCES); then \
+	    echo "PASS  $(IR_SOURCES) is up to date"; \
+	else \
+	    cp $(CHECK_DIR)/ir_sources.toml $(IR_SOURCES); \
+	    echo "PASS  $(IR_SOURCES) written afresh; commit it with its generator"; \
+	fi
+
+# One line for each check. Its full output is kept in CHECK_DIR.
+own-checks:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	for check in clock-check hold-share topmetal2 liberty-compare abutment ir-sources; do \
+	    if $(MAKE) --no-print-directory $$check > $(CHECK_DIR)/$$check.txt 2>&1; then \
+	        printf '%-6s %-16s\n' PASS $$check; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        printf '%-6s %-16s %s\n' FAIL $$check "$$(grep -m1 -E '^FAIL|Error|cannot run' $(CHECK_DIR)/$$check.txt)"; \
+	    fi; \
+	done; \
+	echo "own checks: $$failed failed, output in $(CHECK_DIR)"; \
 	test $$failed -eq 0

@@ -141,6 +141,12 @@ result to hold. The limit of 3% per rail covers the drop inside the macro
 from the feed points. The chip's own drop up to the feed points adds to it,
 so the chip's IR budget must leave the macro its 3%.
 
+The analysis takes the TopMetal2 straps as 10 um wide. A VDD strap is
+centred 25 um above the south edge of the macro and every 100 um above that,
+and a VSS strap lies 50 um above each VDD strap. Neighbouring straps are then
+40 um apart, so TM2.bR holds between them. ``make ir-sources`` writes the
+feed points from these straps and the TopMetal1 pins.
+
 The TopMetal1 straps are 2.20 um wide at a pitch of 75.60 um.
 
 Figure from run: pending (static IR drop per rail with the assumed strap

@@ -2,7 +2,7 @@
 # tsync.toml    sign-off configuration of the tsync macro
 # ------------------------------------------------------------------
 
-include = "signoff/tsync.limits.toml"
+include = ["signoff/tsync.limits.toml", "flow/checks/ir_sources.toml"]
 design  = "design.json"
 
 [files]
