@@ -137,8 +137,9 @@ Table 1 lists the findings.
      - Stage 1, stage 4 and the scan chain ends share one branch within
        0.1 ns, and port delays have a minimum of 0 from the mean clock
        arrival.
-     - The abutment check of two copies from the Liberty models and the LEF
-       is not built, not run yet. The flow has no clock tree stage yet.
+     - ``make abutment`` (two copies from the Liberty models and the LEF, at
+       slow and fast in both modes). It has not run on the models of a
+       routed macro yet.
    * - DR12
      - A scan chain ending on a clk_ring register met a clk_core register in
        the next copy, the drift could overflow at large k, and nothing stopped
@@ -194,5 +195,6 @@ Table 1 lists the findings.
      - medium
      - Every pattern loads 1 into both flops of each reset synchronizer with
        the reset pins high, as stated in the Integration Notes, section 5.
-     - The pattern rule is part of the Integration Notes. The load, capture
-       and unload simulation of the chains is not built yet.
+     - ``make scan-sim`` on the placed database: with both synchronizer
+       flops loaded with 1 no flop sees a reset at capture, and a 0 in the
+       core synchronizer clears the 537 clk_core flops, as stated.

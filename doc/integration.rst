@@ -49,8 +49,9 @@ on each side. Its setup path is short. Its hold margin is small, about
 credited, as derived in the specification, section 13.5. The chip must keep
 the difference between the clk_core arrivals at the pins of neighbouring
 copies well inside that margin. Two abutted copies are to be checked from the
-Liberty models and the LEF at the slow and fast corners in both modes. That
-check is not built yet and has not run.
+Liberty models and the LEF at the slow and fast corners in both modes
+(``make abutment``). It needs the models of the routed macro, so it has not
+run on them yet.
 
 Figure from run: pending (hold slack of the abutted hop at the fast corner).
 
@@ -189,8 +190,12 @@ A pattern is applied in three steps.
 #. Unload. ``scan_en`` rises to 1 and the captured state is shifted out while
    the next pattern is shifted in.
 
-Figure from run: pending (load, capture and unload simulation of the chains,
-which is not built yet).
+The scan simulation (``make scan-sim``, on the placed database of commit
+779c2a2) runs these three steps with three random patterns. With all four
+reset synchronizer flops loaded with 1, every unloaded bit matched the
+prediction and no flop saw its reset. With 0 loaded into the second flop of
+the core reset synchronizer, the capture cleared all 537 clk_core flops that
+the synchronized reset reaches.
 
 
 6 Reset sequencing and start-up
