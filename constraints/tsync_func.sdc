@@ -73,9 +73,15 @@ set_output_delay {*}$ring_edge -min 0.0  [get_ports ring_out_*]
 
 # The ring node and the register file exchange a four-phase handshake
 # through two-flop synchronizers, and the data stays stable while the
-# request is up. The bound of one clk_core period keeps the data ahead
-# of the synchronized request, and hold does not apply.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# request is up. The ring side launches its held address and data on
+# the edge that raises the request, and the core uses them only in the
+# cycle after the request has passed both synchronizer flops, so they
+# have two clk_core periods, including the core's read multiplexer and
+# write-rule logic. Hold does not apply.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# The acknowledge, read data and result go back the same way, and the
+# ring side takes them after its own two synchronizer flops, at least a
+# clk_ring period later; one clk_core period keeps them well inside.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Hold is not checked across the asynchronous clocks, as above.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
