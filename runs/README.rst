@@ -62,6 +62,36 @@ router's markers.
      - 63
      - n/a
      - 440,739
+   * - R5
+     - 2026-12-25
+     - clock tree, 1 lane
+     - +0.515
+     - 0.000
+     - -0.014
+     - n/a
+     - n/a
+     - 482,251
+   * - R6
+     - 2026-12-25
+     - global route (stopped before detailed route)
+     - -3.002
+     - -49.431
+     - -0.579
+     - 1,810
+     - n/a
+     - not recorded
+   * - R7
+     - 2026-12-25
+     - placement, crossing bound of two periods
+     - +0.49
+     - 0.00
+     - -0.66
+     - 66
+     - n/a
+     - 440,746
 
-The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst`` and
-``r4_one_lane_placement.rst``.
+The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
+``r4_one_lane_placement.rst`` and ``r5_r6_tree_and_global_route.rst``.
+Overflow of R5 is not given because the tree stage does not route. R7 is
+R4 again with the SDC of commit 920a1c4 (R6 says why), and its floorplan
+check passed.
