@@ -23,14 +23,18 @@ to its record in `runs/`.
 | 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload |
 | Binner drops at one matched tag every two cycles | 0 | 0 | bench workload |
 | Starting utilization | 52% | 52.1% | R4 |
-| Placed setup WNS at slow, 5% OCV | no worse than -0.435 ns | +0.54 ns | R4 |
-| Setup and hold at slow and fast, both modes | met | not run yet | |
-| Clock insertion delay at slow | 2.7 ns | not run yet | |
-| Clock skew | 0.6 ns | not run yet | |
-| Hold buffers | under 8% of cell area | not run yet | |
+| Placed setup WNS at slow, 5% OCV | no worse than -0.435 ns | +0.54 ns (+0.49 ns with the current SDC) | R4, R7 |
+| Setup after the clock tree at slow, placement parasitics | met | +0.515 ns (hold -0.014 ns) | R5 |
+| Setup and hold at slow and fast, routed, both modes | met | not routed yet; -3.0 ns at global route | R6 |
+| Clock insertion delay at slow | 2.7 ns | 2.400 ns before routing | R5 |
+| Clock skew | 0.6 ns | 0.570 ns before routing | R5 |
+| Port registers on one branch | within 0.1 ns | 0.079 ns before routing | R5 |
+| Hold buffers | under 8% of cell area | 1.28% before routing | R5 |
 | Static IR drop per rail | 3% | not run yet | |
 | Liberty models against extracted timing | 100 ps | not run yet | |
 | Two abutted copies at slow and fast | clean | not run yet | |
+
+The figures before routing rest on parasitics estimated from placement.
 
 The design is not signed off. Sign-off is the installed `signoff` command, and
 only its SIGNOFF PASS counts.
@@ -56,9 +60,21 @@ function checks (lock, design, bench, mutants, coverage), the flow through
 placement with the floorplan check, and the early sign-off run on the placed
 database. `.ci/run` installs the Python packages and calls it.
 
-The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`
-and `make check`, each leaving a checkpoint in `build/tsync/`. A stage is redone
-when the content of its inputs or its settings change.
+The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`,
+`make check`, `make cts` and `make route`, each leaving a checkpoint in
+`build/tsync/`. A stage is redone when the content of its inputs or its settings
+change. The route stage stops before detailed routing while global routing
+overflows or setup is far from met, and it does so today (run R6), so the
+stages after it (`final`, `gds`) and the hand-off views have not been built.
+
+The project's own checks for what the sign-off tool does not measure are
+`make scan-sim` (shift, load, capture and unload through the four chains),
+`make xcheck` (four-state Icarus run from reset), `make clock-check`,
+`make hold-share`, `make topmetal2`, `make liberty-compare`, `make abutment` and
+`make ir-sources`, and `make own-checks` runs them all. Icarus 13 cannot read
+three of the FFT files, so `make xcheck` runs Icarus on the Yosys elaboration
+of the RTL. `make pin-order` writes `doc/pin_order.csv`. The macro is one
+hardened level, so flat timing across a hierarchy does not apply.
 
 Tools needed: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
 Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
@@ -68,9 +84,15 @@ Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
 ## Status
 
 Closed: the full-size RTL, the bit-exact model, the testbench (nine runs,
-mutants 29 of 30 and 20 of 20, coverage above 90%), the constraints, and the
-flow through placement, where setup is met at the slow corner.
+mutants 29 of 30 and 20 of 20, coverage above 90%), the constraints, the flow
+through placement, where setup is met at the slow corner, the clock tree with
+its targets met before routing, the scan simulation, and the pin order.
 
-Open: the clock tree, routing, GDS and the whole sign-off run, the project's
-own checks for clocks, hold buffers, IR drop, Liberty models and abutment, and
-RTL freeze with the pin order.
+Open: detailed routing, GDS, the hand-off views and the whole sign-off run in
+both modes. Global routing (R6) calls for an RTL change in the FFT crossbar,
+whose write-data registers for all four banks hang on one loader register, so
+the RTL is not frozen yet. Two mutants survive that no port-level test can
+catch: the FFT clock gate's enable stuck at 1 (it only adds clock edges to
+registers whose contents are not used while the engine is idle), and a lost
+reset on the register file's offset-write pulse (its only user is reset by
+the same reset).
