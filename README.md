@@ -91,8 +91,10 @@ its targets met before routing, the scan simulation, and the pin order.
 Open: detailed routing, GDS, the hand-off views and the whole sign-off run in
 both modes. Global routing (R6) calls for an RTL change in the FFT crossbar,
 whose write-data registers for all four banks hang on one loader register, so
-the RTL is not frozen yet. Two mutants survive that no port-level test can
-catch: the FFT clock gate's enable stuck at 1 (it only adds clock edges to
-registers whose contents are not used while the engine is idle), and a lost
-reset on the register file's offset-write pulse (its only user is reset by
-the same reset).
+the RTL is not frozen yet. In the last mutant run one mutant survived, the
+FFT clock gate's enable stuck at 1, which only adds clock edges to registers
+whose contents are not used while the engine is idle, so no port-level test
+can catch it. A lost reset on the register file's offset-write pulse
+survived in an earlier draw and was set aside in the last; its only user is
+cleared by the same reset, and a core-reset sweep over an offset commit does
+not show it.
