@@ -53,7 +53,7 @@ Liberty models and the LEF at the slow and fast corners in both modes
 (``make abutment``). It needs the models of the routed macro, so it has not
 run on them yet.
 
-Figure from run: pending (hold slack of the abutted hop at the fast corner).
+The hold slack of the abutted hop has not been measured on a routed macro yet.
 
 The tag router drives the west pins of the west-most copy and must meet the
 same port timing. The east pins of the east-most copy drive the chip's tag
@@ -120,8 +120,8 @@ the hold margin of the hop.
 In shift mode both clocks run at 50 ns (20 MHz) and are driven from the same
 test clock.
 
-Figure from run: pending (insertion delay of each clock at the slow, typical
-and fast corners, as carried in the Liberty models).
+The Liberty models of a routed macro have not been written yet, so the
+latencies they carry are not given here.
 
 
 4 Power
@@ -150,8 +150,8 @@ feed points from these straps and the TopMetal1 pins.
 
 The TopMetal1 straps are 2.20 um wide at a pitch of 75.60 um.
 
-Figure from run: pending (static IR drop per rail with the assumed strap
-pitch).
+The static IR drop has not been analysed yet, because it needs the routed
+macro and its workload power.
 
 
 5 Scan

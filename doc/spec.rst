@@ -1688,8 +1688,10 @@ partner on the other edge have the same offset. The clock, reset and scan
 enable pins lie on Metal4 on the north edge, above the channel of the north
 row. The supply pins are the TopMetal1 straps of section 12.5.
 
-Value from the design: pending (pin order and offsets, delivered at RTL
-freeze).
+The pin order, with the offset and layer of every pin, is delivered as the
+document choshi-TSYNC Pin Order and its table ``doc/pin_order.csv``, written
+from the floorplan by ``make pin-order``. The 68 pairs lie from 199.50 um to
+368.34 um above the south edge at a pitch of 2.52 um.
 
 12.5 Power grid
 ---------------
@@ -1712,7 +1714,7 @@ a pitch of 75.60 um. Over the FFT and binner banks the Metal5 straps are
 2.00 um wide at a pitch of 20.00 um. Over the turned twiddle table they are
 2.81 um wide at a pitch of 11.24 um and lie on its supply pins.
 
-Figure from run: pending (static IR drop per rail).
+The static IR drop has not been analysed yet.
 
 12.6 Clock tree
 ---------------
@@ -1731,8 +1733,12 @@ serves only the ring node and its port registers.
 The insertion delay is at most 2.7 ns at the slow corner and the skew at most
 0.6 ns, because the chip balances four copies from one tree.
 
-Figure from run: pending (insertion delay, skew and port-branch spread at the
-slow and fast corners).
+After the clock tree, with parasitics estimated from placement (run R5,
+``make clock-check``), clk_core has an insertion delay of 2.400 ns at the
+slow corner and 1.184 ns at the fast corner, a skew of 0.570 ns and 0.350 ns
+over every register and SRAM clock pin, and the port registers lie within
+0.079 ns and 0.070 ns of each other. clk_ring has 1.600 ns of insertion delay
+at slow. These figures are not yet taken on a routed, extracted macro.
 
 
 13 Timing budgets
@@ -1759,7 +1765,8 @@ most of a cycle. Their hold times of up to 1.4 ns at the slow corner need
 added delay on these paths. That delay counts against the hold-buffer limit of
 8% of the standard-cell area.
 
-Figure from run: pending (hold-buffer area).
+After the clock tree and its hold repair (run R5) the hold buffers take
+1.28% of the standard-cell area, before routing.
 
 13.3 Multiplier stages
 ----------------------
@@ -1773,7 +1780,8 @@ of each output component and does one carry-propagate addition. Each stage
 thus holds about half of the multiply, and the sum, difference and rounding
 stages around it keep separate cycles.
 
-Figure from run: pending (worst slack of the lane stages at the slow corner).
+After placement (run R4) no lane path is among the failing ones, and the
+worst paths of the design have 0.54 ns of setup slack at the slow corner.
 
 13.4 Offset accumulator and tag path
 ------------------------------------
@@ -1784,7 +1792,8 @@ adders, and adds them in a 64-bit Kogge-Stone prefix adder of six levels. The
 tag correction in stage 2 is a 48-bit prefix adder of six levels. Stages 2 to
 4 carry the tag across the width of the macro in three register hops.
 
-Figure from run: pending (slack of the accumulator and of the tag band hops).
+After placement (run R4) the accumulator and the tag band hops are not among
+the paths below 0.54 ns of slack; a routed figure is not taken yet.
 
 13.5 Ports and the abutted hop
 ------------------------------
@@ -1836,7 +1845,8 @@ two copies from the Liberty models and the LEF gives the final figure. If it
 shows no margin, delay is added in front of stage 1 within the hold-buffer
 limit.
 
-Figure from run: pending (hold slack of the abutted hop at the fast corner).
+The hold slack of the abutted hop has not been measured on a routed macro
+yet.
 
 
 14 Sign-off and hand-off
@@ -1857,28 +1867,28 @@ Table 27 lists the targets.
      - Measured
    * - Setup and hold, both modes, slow and fast, 5% OCV
      - met
-     - pending
+     - not routed yet (R6)
    * - Clock insertion delay at the slow corner
      - at most 2.7 ns
-     - pending
+     - 2.400 ns before routing (R5)
    * - Clock skew
      - at most 0.6 ns
-     - pending
+     - 0.570 ns before routing (R5)
    * - Spread of the port branch
      - at most 0.1 ns
-     - pending
+     - 0.079 ns before routing (R5)
    * - Hold buffers
      - below 8% of cell area
-     - pending
+     - 1.28% before routing (R5)
    * - Static IR drop
      - at most 3% per rail
-     - pending
+     - not run yet
    * - Liberty port timing against the extracted macro
      - within 100 ps
-     - pending
+     - not run yet
    * - Two abutted copies from models and LEF, slow and fast
      - time clean
-     - pending
+     - not run yet
    * - Acquisition cycles at two lanes
      - at most 15,000
      - 12,138 (24,275 at one lane)
@@ -1892,7 +1902,8 @@ Table 27 lists the targets.
 The last three entries come from the workload run of the testbench on
 2026-12-25 (section 6.8).
 
-Figure from run: pending (every other Measured entry of Table 27).
+Entries of Table 27 without a figure have not been measured yet, because they
+need the routed macro.
 
 The workload run of the testbench prints ``FIGURE acquire_cycles``,
 ``FIGURE track_cycles``, ``FIGURE lanes`` and ``FIGURE binner_drops``. A
