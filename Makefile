@@ -70,16 +70,48 @@ check: place
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/4_place_check.log
 
 cts: place
-	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/cts.tcl $(SDC_FUNC),CTS_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/cts.tcl $(SDC_FUNC),CTS_% ROUTE_ADJUST_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 route: cts
 	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/route.tcl $(SDC_FUNC),ROUTE_%,6_route.odb,$(OPENROAD) flow/route.tcl)
 
 final: route
-	$(call stage,6_final,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES,6_final.odb,$(OPENROAD) flow/finish.tcl)
+	$(call stage,6_final,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,6_final_gds,$(BUILD_DIR)/6_final.def flow/stream.py,GDS_%,6_final.gds,$(PYTHON_EXE) flow/stream.py)
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Written afresh from the final database on every call. Each timing
+# model comes from a session with its corner alone.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+
+.PHONY: views lef netlist spef sdc liberty
+views: lef netlist spef sdc liberty
+
+lef: final
+	$(OPENROAD) flow/abstract.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -n 20 $(BUILD_DIR)/views_lef.log; exit 1; }
+
+netlist: final
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+
+spef: final
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN)_typ.spef
+	$(foreach corner,slow fast,cp $(BUILD_DIR)/6_final_$(corner).spef $(VIEWS_DIR)/$(DESIGN)_$(corner).spef;)
+
+sdc:
+	@mkdir -p $(VIEWS_DIR)
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+
+liberty: final
+	@mkdir -p $(VIEWS_DIR)
+	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$(corner).log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/views_$(corner).log; exit 1; };)
 
 ci-flow: check
 

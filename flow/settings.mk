@@ -27,7 +27,10 @@ export FAST_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TYPICAL_LIB    = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 export SRAM_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export SRAM_TYPICAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
 export RC_TCL         = $(PLATFORM)/setRC.tcl
+export RCX_RULES      = $(PLATFORM)/IHP_rcx_patterns.rules
+export GDS_FILES      = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
 
 # The platform's own list: clock gates are only instantiated by hand,
 # and the sighold and the double-strength reset flop are barred.
@@ -92,3 +95,86 @@ export PDN_SRAM_STRAP_PITCH = 20.00
 export PLACE_DENSITY        = 0.60
 export PLACE_PADDING        = 1
 export PLACE_SETUP_MARGIN   = 0.05
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Leaf clusters of at most 8 sinks, the Liberty fanout limit. SRAM
+# clock pins go in pairs, which keeps their slew low.
+export CTS_CLUSTER_SIZE           = 8
+export CTS_CLUSTER_DIAMETER       = 60
+export CTS_MACRO_CLUSTER_SIZE     = 2
+export CTS_MACRO_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE           = 100
+export CTS_BUF_LIST               = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF               = sg13g2_buf_16
+
+# Trunks: root this far under the north row, a buffer every 200 um,
+# the east pocket reached 40 um above the middle row. One trunk buffer
+# adds about 0.1 ns at slow when branches are balanced.
+export CTS_TRUNK_ROOT_DEPTH = 10
+export CTS_TRUNK_SPACING    = 200
+export CTS_TRUNK_CROSSING   = 40
+export CTS_TRUNK_DELAY      = 0.10
+export CTS_BRANCH_ROUNDS    = 3
+export CTS_SRAM_ADVANCE     = 0.30
+
+# Clock-pin slew at slow, about 130 ps at typical against the
+# specification's 150 ps
+export CTS_CLOCK_SLEW = 0.20
+export CTS_SLEW_CELL  = sg13g2_buf_8
+
+# Port registers (tag stages 1 and 4, chain ends) within 0.1 ns of each
+# other, with room for routing. A buf_1 adds about 0.2 ns at slow.
+export CTS_PORT_SPREAD     = 0.07
+export CTS_PORT_BUFFER_GAP = 0.15
+export CTS_PORT_DELAY_CELL = sg13g2_buf_1
+export CTS_PORT_SIZES      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_PORT_ROUNDS     = 4
+
+# The tree stage repairs once on placement estimates and once on a
+# global route. Setup reads worse at global route than once extracted.
+export CTS_SETUP_MARGIN = 0.10
+export CTS_HOLD_MARGIN  = 0.04
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Global-route capacity kept free on each layer. Metal2 and Metal3 hold
+# the cell and SRAM pins.
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.50
+export ROUTE_ADJUST_UPPER  = 0.15
+
+# Lighter adjustments in the middle channel and the tag band, the two
+# places that overflowed once the tree and the repairs were in
+export ROUTE_ADJUST_CHANNEL  = Metal2 0.30 Metal3 0.30 Metal4 0.00 Metal5 0.00
+export ROUTE_ADJUST_TAG_BAND = Metal3 0.30 Metal5 0.05
+
+# Detailed routing starts only below these. Setup reads worse at global
+# route than once extracted.
+export ROUTE_OVERFLOW_MAX  = 10
+export ROUTE_SETUP_FLOOR   = -0.30
+
+export ROUTE_ANTENNA_ITERATIONS = 5
+export ROUTE_ANTENNA_MARGIN     = 30
+export ROUTE_END_ITERATION      = 64
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Plain fill cells only, no decap
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Capacitance scale of each corner on the nominal extraction
+export FINAL_RC_SCALE = slow 1.12 fast 0.88
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# Placeholder cells of the SRAM views, empty in the kit's GDS
+export GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
