@@ -35,7 +35,10 @@ the tracking controller. Global routing at the end of placement overflowed
 The floorplan check (``make check``) passed all items: the seven SRAMs in
 their rows and orientations, keep-outs, 68 pin pairs on Metal3 at identical
 west and east offsets, five north pins on Metal4, routing layers, and four
-chains of 757 flops with lockup latches at each change of clock. The early
+chains of 757 flops with lockup latches at each change of clock. On a copy
+of a placed database with ``u_fft_bank1`` turned to MX the same check
+reported three failures and exited non-zero, and it fails plainly on a
+missing database. The early
 sign-off run (``signoff run --early``) on this database passed lock, sdc,
 constrained and exceptions.
 
