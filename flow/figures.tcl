@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Sourced after the mode's SDC with propagated clocks. Latencies are
-# those of the SDC helper, midway between the early and the late
+# those of the sign-off tool's at_mean_arrival procedure, midway between the early and the late
 # arrival, the same as the port delays are counted from.
 
 proc is_buffer {inst} {
