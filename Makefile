@@ -70,10 +70,10 @@ check: place
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/4_place_check.log
 
 cts: place
-	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/cts.tcl $(SDC_FUNC),CTS_% ROUTE_ADJUST_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/layers.tcl flow/cts.tcl $(SDC_FUNC),CTS_% ROUTE_ADJUST_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/route.tcl $(SDC_FUNC),ROUTE_%,6_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
 
 final: route
 	$(call stage,6_final,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)

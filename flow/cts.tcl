@@ -95,7 +95,7 @@ foreach pin [sta::all_registers -clock_pins] {
     lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] ok x y
     insert_buffer -buffer_cell $::env(CTS_SLEW_CELL) -load_pins [list $pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clk_edge_$slow_pins -net_name clk_edge_$slow_pins
+        -buffer_name clk_edge_$slow_pins -net_name clknet_edge_$slow_pins
     incr slow_pins
 }
 detailed_placement
@@ -149,7 +149,7 @@ for {set round 0} {$round < $::env(CTS_BRANCH_ROUNDS)} {incr round} {
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins [get_pins [$start getName]/A] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clk_pad_$padding -net_name clk_pad_$padding
+                -buffer_name clk_pad_$padding -net_name clknet_pad_$padding
             incr padding
             incr added
         }
@@ -236,8 +236,8 @@ for {set round 0} {$round < $::env(CTS_PORT_ROUNDS)} {incr round} {
             set count [llength $entries]
             insert_buffer -buffer_cell $::env(CTS_PORT_DELAY_CELL) -load_pins $pins \
                 -location [list [expr {$x / double($count * $dbu)}] [expr {$y / double($count * $dbu)}]] \
-                -buffer_name port_delay_$delays -net_name port_clock_$delays
-            lappend buffered port_clock_$delays
+                -buffer_name clk_port_$delays -net_name clknet_port_$delays
+            lappend buffered clknet_port_$delays
             incr delays
         } elseif {$size > 0} {
             lappend smaller [$driver getName] [lindex $sizes [expr {$size - 1}]]
@@ -290,11 +290,7 @@ detailed_placement
 # Nets between the bands go round the SRAM rows, far longer than the
 # placement estimate. A global route here gives their real lengths for
 # one more repair, and the routing stage routes afresh.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4 $::env(ROUTE_ADJUST_UPPER)
-set_global_routing_layer_adjustment Metal5 $::env(ROUTE_ADJUST_UPPER)
+source flow/layers.tcl
 
 global_route -allow_congestion -congestion_report_file [build_path 5_cts_congestion.rpt]
 estimate_parasitics -global_routing
@@ -305,7 +301,10 @@ puts $grt_report ""
 write_slack_rows $grt_report
 close $grt_report
 
-repair_design -verbose
+# Slew and load are repaired with margin, because the detoured nets
+# come out longer still once routed, and weak gates on them lost up to
+# 3 ns of setup after extraction.
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 

@@ -14,27 +14,14 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# ------------------------------------------------------------------
-# Routing layers
-# ------------------------------------------------------------------
-
-# Signals and clocks stay on Metal2 to Metal5, with Metal1 for pin
-# access only. TopMetal1 carries supply alone, and TopMetal2 belongs to
-# the chip.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-# Metal2 and Metal3 are kept light, because they hold the pins of the
-# cells and the SRAMs and crowding them slows detailed routing most.
-set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4 $::env(ROUTE_ADJUST_UPPER)
-set_global_routing_layer_adjustment Metal5 $::env(ROUTE_ADJUST_UPPER)
+source flow/layers.tcl
 
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 
-# The overflow is read from the router's final congestion table.
+# The overflow is read from the router's final congestion table. An
+# incremental route prints none, and -1 stands for that.
 proc route_globally {args} {
     utl::redirectStringBegin
     global_route {*}$args
@@ -42,6 +29,7 @@ proc route_globally {args} {
     puts $messages
     set tables [regexp -all -inline {\nTotal +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +([0-9]+)} $messages]
     if {![llength $tables]} {
+        if {"-end_incremental" in $args} { return -1 }
         error "global route printed no congestion table"
     }
     return [lindex $tables end]
@@ -53,8 +41,26 @@ set overflow [route_globally -allow_congestion -verbose \
 estimate_parasitics -global_routing
 
 set report [open [build_path 6_route_grt.rpt] w]
+puts $report "global route"
 puts $report [format "%-24s %10d" "global route overflow" $overflow]
 write_slack_rows $report
+
+# Paths that miss setup on the routed lengths are repaired here, and
+# only the nets that change are routed again.
+if {[sta::worst_slack_cmd max] < 0} {
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+    repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+    global_route -start_incremental
+    detailed_placement
+    set rerouted [route_globally -end_incremental -congestion_report_file [build_path 6_route_congestion.rpt]]
+    if {$rerouted >= 0} { set overflow $rerouted }
+    estimate_parasitics -global_routing
+
+    puts $report "\nafter setup repair"
+    puts $report [format "%-24s %10d" "global route overflow" $overflow]
+    write_slack_rows $report
+}
 close $report
 puts [exec cat [build_path 6_route_grt.rpt]]
 write_clock_figures [build_path 6_route_grt_clocks.rpt]
@@ -76,7 +82,7 @@ if {$overflow > $::env(ROUTE_OVERFLOW_MAX) || $setup_wns < $::env(ROUTE_SETUP_FL
 # ------------------------------------------------------------------
 
 repair_antennas sg13g2_antennanp -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) -allow_congestion
 check_placement -verbose
 global_connect
 
@@ -91,6 +97,21 @@ detailed_route \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -verbose 1
 
+# Antennas left after routing get diodes, and the router mends the
+# wires around them.
+set antenna_nets [check_antennas]
+for {set round 0} {$antenna_nets && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    check_placement -verbose
+    global_connect
+    detailed_route \
+        -output_drc [build_path 6_route_drc.rpt] \
+        -output_maze [build_path 6_route_maze.log] \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+    set antenna_nets [check_antennas]
+}
 set antenna_nets [check_antennas -report_file [build_path 6_route_antennas.rpt]]
 
 # Router markers, one "violation type" line each

@@ -118,7 +118,7 @@ export CTS_TRUNK_SPACING    = 200
 export CTS_TRUNK_CROSSING   = 40
 export CTS_TRUNK_DELAY      = 0.10
 export CTS_BRANCH_ROUNDS    = 3
-export CTS_SRAM_ADVANCE     = 0.30
+export CTS_SRAM_ADVANCE     = 0.20
 
 # Clock-pin slew at slow, about 130 ps at typical against the
 # specification's 150 ps
@@ -137,29 +137,31 @@ export CTS_PORT_ROUNDS     = 4
 # global route. Setup reads worse at global route than once extracted.
 export CTS_SETUP_MARGIN = 0.10
 export CTS_HOLD_MARGIN  = 0.04
+export CTS_SLEW_MARGIN  = 50
+export CTS_CAP_MARGIN   = 50
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
 # Global-route capacity kept free on each layer. Metal2 and Metal3 hold
-# the cell and SRAM pins.
-export ROUTE_ADJUST_METAL2 = 0.65
-export ROUTE_ADJUST_METAL3 = 0.50
-export ROUTE_ADJUST_UPPER  = 0.15
+# the cell and SRAM pins. With 0.65, 0.5 and 0.15 the route after the
+# tree overflowed 739 times in the middle channel and the tag band, and
+# with 0.5, 0.4 and 0.1 still 70 times in the tag band once the slew
+# repair had buffered the detoured nets.
+export ROUTE_ADJUST_METAL2 = 0.50
+export ROUTE_ADJUST_METAL3 = 0.35
+export ROUTE_ADJUST_UPPER  = 0.05
 
-# Lighter adjustments in the middle channel and the tag band, the two
-# places that overflowed once the tree and the repairs were in
-export ROUTE_ADJUST_CHANNEL  = Metal2 0.30 Metal3 0.30 Metal4 0.00 Metal5 0.00
-export ROUTE_ADJUST_TAG_BAND = Metal3 0.30 Metal5 0.05
-
-# Detailed routing starts only below these. Setup reads worse at global
-# route than once extracted.
+# Detailed routing starts only below these. Setup reads up to 0.6 ns
+# worse at global route than once extracted.
 export ROUTE_OVERFLOW_MAX  = 10
-export ROUTE_SETUP_FLOOR   = -0.30
+export ROUTE_SETUP_FLOOR   = -0.50
+export ROUTE_SETUP_MARGIN  = 0.10
 
 export ROUTE_ANTENNA_ITERATIONS = 5
 export ROUTE_ANTENNA_MARGIN     = 30
+export ROUTE_ANTENNA_ROUNDS     = 2
 export ROUTE_END_ITERATION      = 64
 
 # ------------------------------------------------------------------

@@ -80,12 +80,14 @@ proc stations {start corners} {
     return $points
 }
 
+# The net takes another name than its driver, because SPEF node names
+# (net:index) would read as pins of an instance of the same name.
 proc new_buffer {name location} {
     set inst [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
     lassign $location x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] [regsub {^clk_} $name clknet_]]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst
