@@ -89,9 +89,19 @@ router's markers.
      - 66
      - n/a
      - 440,746
+   * - R8
+     - 2026-12-25
+     - routed, filled, GDS (extracted)
+     - -0.781
+     - -7.525
+     - +0.011
+     - 0
+     - 0
+     - 489,884
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
-``r4_one_lane_placement.rst`` and ``r5_r6_tree_and_global_route.rst``.
+``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst`` and
+``r8_routed.rst``.
 Overflow of R5 is not given because the tree stage does not route. R7 is
 R4 again with the SDC of commit 920a1c4 (R6 says why), and its floorplan
 check passed.

@@ -10,7 +10,7 @@ register ring on its own 25 MHz clock configures the macro. Four copies abut in
 a row on the chip, one per remote link. The design has one butterfly lane
 (`LANES = 1`), about 32,000 cells and seven SRAMs.
 
-![Placed macro, one lane (run R4)](runs/place_lanes1.png)
+![Routed macro, one lane (run R8)](runs/final_routed.png)
 
 ## Targets and results
 
@@ -25,16 +25,18 @@ to its record in `runs/`.
 | Starting utilization | 52% | 52.1% | R4 |
 | Placed setup WNS at slow, 5% OCV | no worse than -0.435 ns | +0.54 ns (+0.49 ns with the current SDC) | R4, R7 |
 | Setup after the clock tree at slow, placement parasitics | met | +0.515 ns (hold -0.014 ns) | R5 |
-| Setup and hold at slow and fast, routed, both modes | met | not routed yet; -3.0 ns at global route | R6 |
-| Clock insertion delay at slow | 2.7 ns | 2.400 ns before routing | R5 |
-| Clock skew | 0.6 ns | 0.570 ns before routing | R5 |
-| Port registers on one branch | within 0.1 ns | 0.079 ns before routing | R5 |
-| Hold buffers | under 8% of cell area | 1.28% before routing | R5 |
+| Setup and hold at slow and fast, routed, func mode | met | setup -0.781 ns at slow (20 endpoints), hold +0.011 ns; shift mode not timed | R8 |
+| Clock insertion delay at slow | 2.7 ns | 2.606 ns | R8 |
+| Clock skew | 0.6 ns | 0.365 ns | R8 |
+| Port registers on one branch | within 0.1 ns | 0.094 ns | R8 |
+| Hold buffers | under 8% of cell area | 1.60% | R8 |
+| Global-route overflow and router markers | 0 | 0 and 0; one antenna net left | R8 |
 | Static IR drop per rail | 3% | not run yet | |
 | Liberty models against extracted timing | 100 ps | not run yet | |
 | Two abutted copies at slow and fast | clean | not run yet | |
 
-The figures before routing rest on parasitics estimated from placement.
+R8's figures rest on parasitics extracted with the platform's nominal rules,
+scaled for the slow and fast corners; the sign-off command has not run on it.
 
 The design is not signed off. Sign-off is the installed `signoff` command, and
 only its SIGNOFF PASS counts.
@@ -63,9 +65,10 @@ database. `.ci/run` installs the Python packages and calls it.
 The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check`, `make cts` and `make route`, each leaving a checkpoint in
 `build/tsync/`. A stage is redone when the content of its inputs or its settings
-change. The route stage stops before detailed routing while global routing
-overflows or setup is far from met, and it does so today (run R6), so the
-stages after it (`final`, `gds`) and the hand-off views have not been built.
+change. `make final` and `make gds` fill, extract and stream the layout, and
+`make views` writes the LEF, the three Liberty models (one session each), the
+netlist, SPEF and SDC. The route stage stops before detailed routing while
+global routing overflows or setup is far from met.
 
 The project's own checks for what the sign-off tool does not measure are
 `make scan-sim` (shift, load, capture and unload through the four chains),
@@ -88,10 +91,11 @@ mutants 29 of 30 and 20 of 20, coverage above 90%), the constraints, the flow
 through placement, where setup is met at the slow corner, the clock tree with
 its targets met before routing, the scan simulation, and the pin order.
 
-Open: detailed routing, GDS, the hand-off views and the whole sign-off run in
-both modes. Global routing (R6) calls for an RTL change in the FFT crossbar,
-whose write-data registers for all four banks hang on one loader register, so
-the RTL is not frozen yet. In the last mutant run one mutant survived, the
+Open: the routed macro (R8) misses setup by 0.781 ns at slow and keeps one
+antenna net, and the whole sign-off run in both modes, DRC, LVS, IR drop, the
+Liberty comparison and the abutment check have not run on it. The failing
+paths call for an RTL change in the FFT crossbar, whose write-data registers
+for all four banks hang on one loader register, so the RTL is not frozen yet. In the last mutant run one mutant survived, the
 FFT clock gate's enable stuck at 1, which only adds clock edges to registers
 whose contents are not used while the engine is idle, so no port-level test
 can catch it. A lost reset on the register file's offset-write pulse
