@@ -28,6 +28,12 @@ setattr -unset init
 
 hierarchy -check -top $::env(DESIGN)
 
+# Registers whose signal carries the RTL's keep attribute, such as the
+# FFT crossbar's per-bank loader copies, get it on their cells too, or
+# merging identical cells would fold the copies back into one.
+select -set kept_registers w:* a:keep %i %ci1:+\$dff,\$adff\[Q\] t:\$dff t:\$adff %u %i
+setattr -set keep 1 @kept_registers
+
 # ------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------
@@ -36,9 +42,12 @@ hierarchy -check -top $::env(DESIGN)
 # to Kogge-Stone trees. The RTL spells out its own prefix adder for the
 # offset, which stays as written. ABC maps later at the real period.
 # Flat names keep the RTL's instance paths, such as u_fft/u_twiddle.
+# State registers keep the RTL's names and encoding (-nofsm): a recoded
+# state register has no partner in the RTL for the netlist's comparison
+# with it, as the ring node's packet status had.
 proc_clean
 flatten -separator /
-synth -booth -noabc -top $::env(DESIGN) \
+synth -booth -noabc -nofsm -top $::env(DESIGN) \
     -extra-map +/choices/kogge-stone.v
 
 yosys rename -wire

@@ -87,7 +87,7 @@ module tsync_binner (
   logic                    tag_match;
   logic [10:0]             bin;
   logic [ENTRY_WIDTH-1:0]  tag_entry;
-  logic [ENTRY_WIDTH-1:0]  fifo_entry [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] fifo_entry;
   logic                    head_bank;
   logic [8:0]              head_address;
   logic [2:0]              fifo_count;

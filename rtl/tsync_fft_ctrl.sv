@@ -154,7 +154,7 @@ module tsync_fft_ctrl #(
   logic       pass_start;
   logic       pass_setup;
   logic       stage_valid [DEPTH];
-  logic [9:0] stage_count [DEPTH];
+  logic [DEPTH-1:0][9:0] stage_count;
 
   logic [3:0] top_level;
   logic [9:0] last_count;

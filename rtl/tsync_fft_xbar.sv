@@ -133,9 +133,23 @@ module tsync_fft_xbar #(
   // load words
   // ------------------------------------------------------------------
 
-  logic        load_pending;
-  logic [8:0]  load_word;
-  logic [63:0] load_bins;
+  // Each bank has its own copy of the load word address and of the
+  // select of the bin pair that it takes, so that each copy drives only
+  // its own bank's write registers. The bank of each bin is worked out
+  // from load_address ahead of these registers, and no register drives
+  // both the hash and the four banks' write ports. The copies carry a
+  // keep attribute, which synthesis puts on their flip-flops so that
+  // they are not merged back into one.
+
+  logic                         load_pending;
+  (* keep *) logic [3:0][8:0]   load_word;
+  (* keep *) logic [3:0][1:0]   load_select;
+  logic [63:0]                  load_bins;
+
+  // bins 4w..4w+3 fall in four different banks, bank of bin j = bank_of(4w) ^ j
+  logic [1:0] load_bank;
+
+  assign load_bank = bank_of({load_address, 2'b00});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,14 +162,12 @@ module tsync_fft_xbar #(
   end
 
   always_ff @(posedge gated_clk) begin
-    load_word <= load_address;
+    for (int bank = 0; bank < 4; bank++) begin
+      load_word[bank]   <= load_address;
+      load_select[bank] <= load_bank ^ 2'(bank);
+    end
     load_bins <= load_data;
   end
-
-  // bins 4w..4w+3 fall in four different banks, bank of bin j = bank_of(4w) ^ j
-  logic [1:0] load_bank;
-
-  assign load_bank = bank_of({load_word, 2'b00});
 
   // ------------------------------------------------------------------
   // write crossbar
@@ -199,9 +211,9 @@ module tsync_fft_xbar #(
         end
       end
       if (load_pending) begin
-        bin                      = load_bank ^ 2'(bank);
+        bin                      = load_select[bank];
         next_write[bank]         = 1'b1;
-        next_write_address[bank] = load_word;
+        next_write_address[bank] = load_word[bank];
         next_write_data[bank]    = {3'd0, load_bins[16*bin+8 +: 8], 5'd0, 3'd0, load_bins[16*bin +: 8], 5'd0};
       end
     end
