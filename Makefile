@@ -51,7 +51,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place check cts route final gds ci-flow clean
+.PHONY: synth floorplan pdn place check cts route eco final gds ci-flow clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/synth.tcl,LANES SYNTH_%,1_synth.v,$(YOSYS) flow/synth.tcl)
@@ -75,8 +75,11 @@ cts: place
 route: cts
 	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
 
-final: route
-	$(call stage,6_final,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)
+eco: route
+	$(call stage,6_eco,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/eco.tcl $(SDC_FUNC),ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,6_final,$(BUILD_DIR)/6_eco.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,6_final_gds,$(BUILD_DIR)/6_final.def flow/stream.py,GDS_%,6_final.gds,$(PYTHON_EXE) flow/stream.py)
@@ -159,6 +162,24 @@ test:
 	step early signoff run signoff/tsync.toml --early $(BUILD_DIR)/4_place.odb; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Rebuilds the macro from the RTL to the GDS and the hand-off views,
+# runs the sign-off command on the result in every mode and corner, and
+# then the project's own checks. Both run even when the first fails, and
+# the target fails when either does. The command's report is in
+# SIGNOFF_DIR, the own checks' output in CHECK_DIR.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+.PHONY: signoff
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Pin order

@@ -281,6 +281,7 @@ set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PA
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 detailed_placement
 
 # ------------------------------------------------------------------
@@ -307,6 +308,7 @@ close $grt_report
 repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 
 detailed_placement
 optimize_mirroring

@@ -135,3 +135,52 @@ proc write_slack_rows {stream} {
         puts $stream [format "%-6s %-6s %10.3f %12.3f" {*}$row]
     }
 }
+
+# ------------------------------------------------------------------
+# Hold between the clocks, as shift mode times it
+# ------------------------------------------------------------------
+
+# In shift mode the tester drives clk_core and clk_ring from one source,
+# so a path between them is held on the common edge at time 0, and the
+# scan enable does not stop the timer from checking the functional D
+# pins. The functional SDC drops hold between the clocks. With those two
+# exceptions taken away, the functional clocks' common edge at time 0
+# is the tightest hold edge, the same check as in shift mode, and
+# repair_timing mends it. The exceptions are read again afterwards.
+proc repair_hold_between_clocks {margin} {
+    unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+    repair_timing -hold -hold_margin $margin -verbose
+    set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+}
+
+# ------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------
+
+# The platform's extraction rules are nominal. The slow and the fast
+# corner take their capacitance 12% higher and lower, the spread of the
+# kit's max and min rule sets, by the unit in the SPEF header. Writes
+# NAME.spef and NAME_CORNER.spef and reads the corners' files.
+proc read_extracted_parasitics {name} {
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 nominal
+        set ::extraction_corner nominal
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef [build_path $name.spef]
+
+    set stream [open [build_path $name.spef]]
+    set nominal [read $stream]
+    close $stream
+    foreach {corner scale} $::env(FINAL_RC_SCALE) {
+        if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+            error "$name.spef has no capacitance unit of 1 PF"
+        }
+        set stream [open [build_path ${name}_$corner.spef] w]
+        puts -nonewline $stream $scaled
+        close $stream
+        read_spef -corner $corner [build_path ${name}_$corner.spef]
+    }
+}

@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 source flow/figures.tcl
 
-read_db [build_path 6_route.odb]
+read_db [build_path 6_eco.odb]
 
 # ------------------------------------------------------------------
 # Fill
@@ -41,25 +41,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# The platform's extraction rules are nominal. The slow and the fast
-# corner take their capacitance 12% higher and lower, the spread of the
-# kit's max and min rule sets, by the unit in the SPEF header.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [build_path 6_final.spef]
-
-set stream [open [build_path 6_final.spef]]
-set nominal [read $stream]
-close $stream
-foreach {corner scale} $::env(FINAL_RC_SCALE) {
-    if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
-        error "6_final.spef has no capacitance unit of 1 PF"
-    }
-    set stream [open [build_path 6_final_$corner.spef] w]
-    puts -nonewline $stream $scaled
-    close $stream
-    read_spef -corner $corner [build_path 6_final_$corner.spef]
-}
+read_extracted_parasitics 6_final
 
 # Read again, so that the reference pins of the port delays follow the
 # extracted tree.

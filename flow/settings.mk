@@ -165,6 +165,18 @@ export ROUTE_ANTENNA_ROUNDS     = 2
 export ROUTE_END_ITERATION      = 64
 
 # ------------------------------------------------------------------
+# Repair on the extracted routed macro
+# ------------------------------------------------------------------
+
+# Rounds of repair and incremental routing, and the margins that the
+# repairs aim for on the extracted wires
+export ECO_ROUNDS        = 3
+export ECO_SLEW_MARGIN   = 20
+export ECO_CAP_MARGIN    = 20
+export ECO_SETUP_MARGIN  = 0.05
+export ECO_HOLD_MARGIN   = 0.05
+
+# ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 

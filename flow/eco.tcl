@@ -1,0 +1,164 @@
+# ------------------------------------------------------------------
+# eco.tcl    repair on extracted parasitics of the routed macro
+# ------------------------------------------------------------------
+
+# Detailed routing detours some nets round the SRAM rows further than
+# global routing planned, and their slew, load and setup are only known
+# once extracted. This stage extracts the routed wires, repairs design
+# rules, setup and hold (hold between the clocks too, as shift mode times
+# it), legalizes the new and resized cells, and routes again only the
+# nets that these changes touched. It repeats while a round changed
+# something and misses remain, up to ECO_ROUNDS times.
+
+source flow/libraries.tcl
+source flow/figures.tcl
+
+read_db [build_path 6_route.odb]
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+source flow/layers.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Net signatures
+# ------------------------------------------------------------------
+
+# A net's signature lists each of its pins with the cell's master,
+# location and orientation. A net whose signature changes in a round
+# has lost its wiring's fit, and its wires are destroyed so that the
+# incremental global route and the detailed router route it afresh.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+proc changed_nets {before after} {
+    set changed {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# ------------------------------------------------------------------
+# Misses on the extracted wires
+# ------------------------------------------------------------------
+
+proc design_rule_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+}
+
+proc write_round {stream title} {
+    puts $stream $title
+    write_slack_rows $stream
+    puts $stream [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
+    puts $stream [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+    puts $stream [format "%-24s %10d" "fanout misses" [sta::max_fanout_violation_count]]
+    puts $stream ""
+    flush $stream
+}
+
+proc timing_met {} {
+    return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 \
+        && [design_rule_misses] == 0}]
+}
+
+proc route_details {} {
+    detailed_route \
+        -output_drc [build_path 6_eco_drc.rpt] \
+        -output_maze [build_path 6_eco_maze.log] \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+}
+
+# ------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------
+
+set report [open [build_path 6_eco.rpt] w]
+read_extracted_parasitics 6_eco_in
+write_round $report "routed, extracted"
+
+set antenna_nets [check_antennas]
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_nets)} {incr round} {
+    set before [net_signatures]
+
+    global_route -start_incremental
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_hold_between_clocks $::env(ECO_HOLD_MARGIN)
+    detailed_placement
+    check_placement -verbose
+
+    set changed [changed_nets $before [net_signatures]]
+    foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file [build_path 6_eco_congestion.rpt]
+    global_connect
+    puts $report [format "round %d: %d nets routed again" $round [llength $changed]]
+    flush $report
+
+    if {[llength $changed]} {
+        route_details
+        set antenna_nets [check_antennas]
+    }
+
+    # New and rerouted nets may break an antenna rule, and one left from
+    # the routing stage gets its diode here.
+    for {set pass 0} {$antenna_nets && $pass < $::env(ROUTE_ANTENNA_ROUNDS)} {incr pass} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+        check_placement -verbose
+        global_connect
+        route_details
+        set antenna_nets [check_antennas]
+    }
+
+    read_extracted_parasitics 6_eco_in
+    write_round $report "after round $round, extracted"
+    if {[llength $changed] == 0} {
+        break
+    }
+}
+
+set antenna_nets [check_antennas -report_file [build_path 6_eco_antennas.rpt]]
+set markers 0
+if {[file exists [build_path 6_eco_drc.rpt]]} {
+    set markers [regexp -all {violation type} [exec cat [build_path 6_eco_drc.rpt]]]
+}
+puts $report [format "%-24s %10d" "router markers" $markers]
+puts $report [format "%-24s %10d" "antenna nets" $antenna_nets]
+close $report
+puts [exec cat [build_path 6_eco.rpt]]
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > [build_path 6_eco_paths.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [build_path 6_eco_rules.rpt]
+
+write_db [build_path 6_eco.odb]
