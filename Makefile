@@ -63,7 +63,7 @@ pdn: floorplan
 	$(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb flow/libraries.tcl flow/pdn.tcl,PDN_%,3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(BUILD_DIR)/3_pdn.odb flow/libraries.tcl flow/place.tcl flow/scan.tcl $(SDC_FUNC),PLACE_%,4_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,4_place,$(BUILD_DIR)/3_pdn.odb flow/libraries.tcl flow/place.tcl flow/scan.tcl $(SDC_FUNC),PLACE_% FLOORPLAN_KEEPOUT_OTHER FLOORPLAN_PORT_%,4_place.odb,$(OPENROAD) flow/place.tcl)
 
 # The floorplan and scan check always runs, and fails when it cannot.
 check: place
@@ -212,11 +212,11 @@ MODEL_typical ?= $(VIEWS_DIR)/$(DESIGN)_typ.lib
 MODEL_fast    ?= $(VIEWS_DIR)/$(DESIGN)_fast.lib
 LAYER_MAP     ?= $(PLATFORM)/sg13g2.map
 
-# The extraction rules hold one process corner, so every corner reads
-# the same SPEF unless one is named for it.
-SPEF_slow     ?= $(FINAL_SPEF)
+# The slow and fast corners read the final stage's scaled SPEF, the
+# typical corner the nominal one.
+SPEF_slow     ?= $(BUILD_DIR)/6_final_slow.spef
 SPEF_typical  ?= $(FINAL_SPEF)
-SPEF_fast     ?= $(FINAL_SPEF)
+SPEF_fast     ?= $(BUILD_DIR)/6_final_fast.spef
 
 # The clock check judges the final database once it exists, and the
 # tree database until then.

@@ -11,11 +11,56 @@ set spef     [need_env CHECK_SPEF]
 set output   [need_env CHECK_ARCS]
 set wrapper  [need_env CHECK_WRAPPER]
 
+# ------------------------------------------------------------------
+# Parasitics of the corner
+# ------------------------------------------------------------------
+
+# The final stage writes the slow and fast SPEF as the nominal one with
+# its capacitance unit scaled by FINAL_RC_SCALE, and the models of those
+# corners are written from them. A nominal SPEF given for such a corner
+# is scaled here in the same way, because otherwise the flat macro and
+# the model would time different wires.
+proc corner_spef {spef corner directory} {
+    set scales [need_env FINAL_RC_SCALE]
+    if {![dict exists $scales $corner]} { return $spef }
+    set scale [dict get $scales $corner]
+
+    set input [open [need_file $spef "SPEF"]]
+    set header ""
+    set unit ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit]} break
+        if {[string match {\*D_NET*} $line]} break
+        append header $line \n
+    }
+    if {$unit ne "" && abs($unit - $scale) < 1e-6} {
+        close $input
+        return $spef
+    }
+    if {$unit eq "" || abs($unit - 1) > 1e-6} {
+        close $input
+        error "cannot run: $spef has no capacitance unit of 1 PF or $scale PF for the $corner corner"
+    }
+
+    set scaled [file join $directory [file rootname [file tail $spef]]_$corner.spef]
+    set output [open $scaled w]
+    puts -nonewline $output $header
+    puts $output "*C_UNIT $scale PF"
+    fcopy $input $output
+    close $input
+    close $output
+    return $scaled
+}
+
 read_physical
 read_corner $corner
 read_db $database
 read_boundary_sdc $::env(SDC_FUNC)
-set parasitics [load_parasitics $spef 1]
+set corner_file [corner_spef $spef $corner [file dirname $output]]
+set parasitics [load_parasitics $corner_file 1]
+if {$corner_file ne $spef} {
+    append parasitics ", the capacitance of $spef scaled for $corner"
+}
 arc_boundary
 
 set stream [open $output w]
