@@ -19,38 +19,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------
-# Strip east of the twiddle table
-# ------------------------------------------------------------------
-
-# The rows between the twiddle table's east keep-out and the core edge
-# are closed, and their cells go elsewhere. Their nets can leave the
-# strip only over the table, where Metal5 alone is free, and at
-# placement global routing overflowed there.
-set twiddle ""
-foreach inst [$block getInsts] {
-    if {[string match *u_twiddle/u_macro [string map {\\ ""} [$inst getName]]]} {
-        set twiddle $inst
-    }
-}
-if {$twiddle eq ""} {
-    error "no twiddle table in the database"
-}
-set box  [$twiddle getBBox]
-set core [$block getCoreArea]
-set strip_west [expr {[$box xMax] + round($::env(FLOORPLAN_KEEPOUT_OTHER) * $dbu)}]
-if {$strip_west < [$core xMax]} {
-    odb::dbBlockage_create $block $strip_west [expr {[$box yMin] - round($::env(FLOORPLAN_KEEPOUT_OTHER) * $dbu)}] \
-        [$core xMax] [$core yMax]
-    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-    detailed_placement
-
-    # The moved cells drive longer wires, the twiddle table's outputs too.
-    estimate_parasitics -placement
-    repair_design -verbose
-    detailed_placement
-}
-
-# ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
 
@@ -79,8 +47,11 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree's buffers crowd the port registers at the west edge, and the
+# default search range (240 um across) left two of them without a site.
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-detailed_placement
+set ::displacement {1000 1000}
+detailed_placement -max_displacement $::displacement
 estimate_parasitics -placement
 
 report_cts
@@ -98,7 +69,7 @@ foreach pin [sta::all_registers -clock_pins] {
         -buffer_name clk_edge_$slow_pins -net_name clknet_edge_$slow_pins
     incr slow_pins
 }
-detailed_placement
+detailed_placement -max_displacement $::displacement
 estimate_parasitics -placement
 puts "clock pins with a buffer of their own: $slow_pins"
 
@@ -110,7 +81,10 @@ puts "clock pins with a buffer of their own: $slow_pins"
 # brought to its latest register branch by delay buffers at their
 # start. The SRAM branches are left earlier by a set advance, because
 # the SRAM inputs need about 1 ns of hold at slow and the read paths
-# bind setup, while the write paths have slack to spare.
+# bind setup, while the write paths have slack to spare. The port
+# branches are left earlier too, because the tag inputs' minimum delay
+# of 0 ns counts from the mean arrival, and at the mean the first stage
+# needed some 400 hold buffers crowded at the west edge.
 proc branch_means {} {
     set times {}
     dict for {clock pins} [::clock_arrival::latencies {}] {
@@ -130,7 +104,7 @@ for {set round 0} {$round < $::env(CTS_BRANCH_ROUNDS)} {incr round} {
     set latest {}
     dict for {branch mean} $means {
         set clock [lindex [split $branch /] 0]
-        if {[string match *_sram $branch]} continue
+        if {[string match *_sram $branch] || [string match */port_* $branch]} continue
         if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
             dict set latest $clock $mean
         }
@@ -142,6 +116,8 @@ for {set round 0} {$round < $::env(CTS_BRANCH_ROUNDS)} {incr round} {
         set target [dict get $latest $clock]
         if {[string match *_sram $branch]} {
             set target [expr {$target - $::env(CTS_SRAM_ADVANCE)}]
+        } elseif {[string match */port_* $branch]} {
+            set target [expr {$target - $::env(CTS_PORT_ADVANCE)}]
         }
         set count [expr {round(($target - $mean) / $::env(CTS_TRUNK_DELAY))}]
         set start [$block findInst [dict get $branch_start $branch]]
@@ -155,7 +131,7 @@ for {set round 0} {$round < $::env(CTS_BRANCH_ROUNDS)} {incr round} {
         }
     }
     if {!$added} break
-    detailed_placement
+    detailed_placement -max_displacement $::displacement
     estimate_parasitics -placement
 }
 puts "branch balance: $padding delay buffers"
@@ -250,7 +226,7 @@ for {set round 0} {$round < $::env(CTS_PORT_ROUNDS)} {incr round} {
         replace_cell [get_cells $name] $master
         incr resized
     }
-    detailed_placement
+    detailed_placement -max_displacement $::displacement
     estimate_parasitics -placement
     set latencies [port_latencies $ports]
 }
@@ -282,7 +258,7 @@ set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PA
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
-detailed_placement
+detailed_placement -max_displacement $::displacement
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -310,7 +286,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 
-detailed_placement
+detailed_placement -max_displacement $::displacement
 optimize_mirroring
 check_placement -verbose
 

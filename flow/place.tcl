@@ -39,6 +39,34 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ------------------------------------------------------------------
+# Strip east of the twiddle table
+# ------------------------------------------------------------------
+
+# The rows between the twiddle table's east keep-out and the core edge
+# are closed before global placement. Nets of cells there could leave
+# the strip only over the table, where Metal5 alone is free: global
+# routing overflowed there, and once the strip was closed after
+# placement, legalization could not find room for nine of its cells.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set twiddle ""
+foreach inst [$block getInsts] {
+    if {[string match *u_twiddle/u_macro [string map {\\ ""} [$inst getName]]]} {
+        set twiddle $inst
+    }
+}
+if {$twiddle eq ""} {
+    error "no twiddle table in the database"
+}
+set box  [$twiddle getBBox]
+set core [$block getCoreArea]
+set strip_west [expr {[$box xMax] + round($::env(FLOORPLAN_KEEPOUT_OTHER) * $dbu)}]
+if {$strip_west < [$core xMax]} {
+    odb::dbBlockage_create $block $strip_west [expr {[$box yMin] - round($::env(FLOORPLAN_KEEPOUT_OTHER) * $dbu)}] \
+        [$core xMax] [$core yMax]
+}
+
+# ------------------------------------------------------------------
 # Ports and ties
 # ------------------------------------------------------------------
 
@@ -49,6 +77,92 @@ buffer_ports -inputs -outputs
 # One tie cell for each load, placed next to it
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# ------------------------------------------------------------------
+# Tag port registers
+# ------------------------------------------------------------------
+
+# The first and last stages of the tag path are set on legal sites
+# beside their pins on the west and east edges and held there while the
+# placer runs. Left free, the placer put most first-stage registers in
+# the middle of the die, and the port branch of the clock tree spread
+# over 370 um. Moved to the edges after placement, they crowded the tag
+# band until legalization failed. The placer's own regions made it
+# diverge.
+proc rows_at {x} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x && $x < [$box xMax]} {
+            dict set rows [$box yMin] $row
+        }
+    }
+    return $rows
+}
+
+proc hold_at_pins {stage prefix} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set inset [expr {round($::env(FLOORPLAN_PORT_INSET) * $dbu)}]
+    set gap   [expr {round($::env(FLOORPLAN_PORT_GAP) * $dbu)}]
+
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp "^u_tag_path/${stage}_(\[a-z\]+)(\\\[\[0-9\]+\\\])?\\\$_DFF" $name -> field index]} continue
+        set bterm [$block findBTerm ${prefix}_$field$index]
+        if {$bterm eq "NULL"} {
+            error "no port ${prefix}_$field$index for $name"
+        }
+        lappend registers [list $inst [[$bterm getBBox] yCenter] [[$bterm getBBox] xCenter]]
+    }
+    if {![llength $registers]} {
+        error "no register of $stage"
+    }
+
+    # Each register takes the row nearest its pin, and registers that
+    # share a row stand side by side away from the edge.
+    set west [expr {[lindex $registers 0 2] < [$core xCenter]}]
+    set edge_x [expr {$west ? [$core xMin] + $inset : [$core xMax] - $inset}]
+    set rows [rows_at $edge_x]
+    set next {}
+    foreach entry [lsort -real -index 1 $registers] {
+        lassign $entry inst pin_y
+        set master [$inst getMaster]
+        set best ""
+        dict for {row_y row} $rows {
+            if {$best eq "" || abs($row_y + [$master getHeight] / 2 - $pin_y) < abs($best + [$master getHeight] / 2 - $pin_y)} {
+                set best $row_y
+            }
+        }
+        set row [dict get $rows $best]
+        set site [[$row getSite] getWidth]
+        set origin [[$row getBBox] xMin]
+        if {![dict exists $next $best]} {
+            dict set next $best $edge_x
+        }
+        set x [dict get $next $best]
+        if {$west} {
+            set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+            dict set next $best [expr {$x + [$master getWidth] + $gap}]
+        } else {
+            set x [expr {$origin + (($x - [$master getWidth] - $origin) / $site) * $site}]
+            dict set next $best [expr {$x - $gap}]
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $best
+        $inst setPlacementStatus FIRM
+    }
+    puts "$stage: [llength $registers] registers held beside their pins"
+    return [lmap entry $registers { lindex $entry 0 }]
+}
+
+set port_registers {}
+if {$::env(PLACE_PORT_REGISTERS) eq "edge"} {
+    set port_registers [concat [hold_at_pins stage1 tag_in] [hold_at_pins out tag_out]]
+}
 
 # ------------------------------------------------------------------
 # Global placement
@@ -62,6 +176,10 @@ repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
+
+foreach inst $port_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # ------------------------------------------------------------------
 # Scan chains

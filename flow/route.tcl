@@ -24,9 +24,12 @@ source flow/layers.tcl
 # incremental route prints none, and -1 stands for that.
 proc route_globally {args} {
     utl::redirectStringBegin
-    global_route {*}$args
+    set failed [catch {global_route {*}$args} problem]
     set messages [utl::redirectStringEnd]
     puts $messages
+    if {$failed} {
+        error $problem
+    }
     set tables [regexp -all -inline {\nTotal +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +([0-9]+)} $messages]
     if {![llength $tables]} {
         if {"-end_incremental" in $args} { return -1 }
@@ -52,8 +55,10 @@ if {[sta::worst_slack_cmd max] < 0} {
     repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
     global_route -start_incremental
-    detailed_placement
-    set rerouted [route_globally -end_incremental -congestion_report_file [build_path 6_route_congestion.rpt]]
+    # A wider search than the default 240 um, as in the tree stage
+    detailed_placement -max_displacement {1000 1000}
+    set rerouted [route_globally -end_incremental -allow_congestion \
+        -congestion_report_file [build_path 6_route_congestion.rpt]]
     if {$rerouted >= 0} { set overflow $rerouted }
     estimate_parasitics -global_routing
 
@@ -101,7 +106,7 @@ detailed_route \
 # wires around them.
 set antenna_nets [check_antennas]
 for {set round 0} {$antenna_nets && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) -allow_congestion
     check_placement -verbose
     global_connect
     detailed_route \

@@ -7,9 +7,9 @@
 # the whole core detours around the rows at global route (ten times its
 # length, 1.5 ns of skew). Each clock therefore gets a root under its
 # pin and one buffered branch for each band, for the SRAM clock pins of
-# each band, for the port registers and for each clock gate, whose own
-# sinks branch again in the same way. The builder then grows a tree
-# below each tap.
+# each band, for the port registers of each edge and for each clock
+# gate, whose own sinks branch again in the same way. The builder then
+# grows a tree below each tap.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -121,8 +121,12 @@ proc is_gate {inst} {
     return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
 }
 
-# Sinks of a net by branch: a clock gate alone, the port registers, and
-# the rest by band with the SRAM clock pins apart
+# Sinks of a net by branch: a clock gate alone, the port registers of
+# each edge, and the rest by band with the SRAM clock pins apart. The
+# port registers stand at both edges, and one tap between them gave a
+# tree 0.46 ns late with 0.79 ns of spread.
+set core_center [[$block getCoreArea] xCenter]
+
 proc sink_groups {net} {
     set groups {}
     foreach iterm [$net getITerms] {
@@ -131,7 +135,8 @@ proc sink_groups {net} {
         if {[is_gate $inst]} {
             set branch [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} [$inst getName]] _]
         } elseif {[$inst getName] in $::ports} {
-            set branch port
+            lassign [$iterm getAvgXY] ok x y
+            set branch [expr {$x < $::core_center ? "port_west" : "port_east"}]
         } else {
             lassign [$iterm getAvgXY] ok x y
             set branch [band $x $y]
