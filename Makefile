@@ -171,13 +171,15 @@ test:
 # runs the sign-off command on the result in every mode and corner, and
 # then the project's own checks. Both run even when the first fails, and
 # the target fails when either does. The command's report is in
-# SIGNOFF_DIR, the own checks' output in CHECK_DIR.
+# SIGNOFF_DIR, the own checks' output in CHECK_DIR. SIGNOFF_ARGS = --record
+# renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -84,13 +84,35 @@ proc timing_met {} {
         && [design_rule_misses] == 0}]
 }
 
+# The router cannot read back some wires that it wrote itself, such as
+# short non-orthogonal pieces at pins (DRT-1010). The nets it names lose
+# their wires and it starts again.
 proc route_details {} {
-    detailed_route \
-        -output_drc [build_path 6_eco_drc.rpt] \
-        -output_maze [build_path 6_eco_maze.log] \
-        -drc_report_iter_step 5 \
-        -droute_end_iter $::env(ROUTE_END_ITERATION) \
-        -verbose 1
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc [build_path 6_eco_drc.rpt] \
+                -output_maze [build_path 6_eco_maze.log] \
+                -drc_report_iter_step 5 \
+                -droute_end_iter $::env(ROUTE_END_ITERATION) \
+                -verbose 1
+        } problem]
+        set messages [utl::redirectStringEnd]
+        puts $messages
+        if {!$failed} return
+        set names [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $messages]
+        if {![llength $names]} {
+            error $problem
+        }
+        foreach {line name} $names {
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    error "detailed route failed after $attempt attempts: $problem"
 }
 
 # ------------------------------------------------------------------

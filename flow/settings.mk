@@ -183,8 +183,11 @@ export ROUTE_END_ITERATION      = 64
 # ------------------------------------------------------------------
 
 # Rounds of repair and incremental routing, and the margins that the
-# repairs aim for on the extracted wires
-export ECO_ROUNDS        = 3
+# repairs aim for on the extracted wires. No round runs for now: in R10
+# the detailed router stopped (DRT-1010) on the non-orthogonal jumper
+# wires that antenna repair had left on two nets, so the stage only
+# extracts and reports.
+export ECO_ROUNDS        = 0
 export ECO_SLEW_MARGIN   = 20
 export ECO_CAP_MARGIN    = 20
 export ECO_SETUP_MARGIN  = 0.05
