@@ -119,7 +119,10 @@ proc route_details {} {
 # Rounds
 # ------------------------------------------------------------------
 
+# The database is written ahead of each extraction, which drops the
+# router's patches.
 set report [open [build_path 6_eco.rpt] w]
+write_db [build_path 6_eco.odb]
 read_extracted_parasitics 6_eco_in
 write_round $report "routed, extracted"
 
@@ -164,6 +167,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
         set antenna_nets [check_antennas]
     }
 
+    write_db [build_path 6_eco.odb]
     read_extracted_parasitics 6_eco_in
     write_round $report "after round $round, extracted"
     if {[llength $changed] == 0} {
@@ -184,5 +188,3 @@ puts [exec cat [build_path 6_eco.rpt]]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 3 > [build_path 6_eco_paths.rpt]
 report_check_types -max_slew -max_capacitance -violators > [build_path 6_eco_rules.rpt]
-
-write_db [build_path 6_eco.odb]
