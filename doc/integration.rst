@@ -41,8 +41,10 @@ Table 1 lists the pairs.
      - 4
 
 Each copy is signed off alone with the port delays of Ports and Registers,
-section 1. They count from the mean clock arrival at the port registers, and
-every port has a minimum delay of 0. The hop between two copies runs from a
+section 1. They count from the mean clock arrival over the macro's
+registers, and every port has a minimum delay of 0. The port registers are
+clocked about 0.2 ns ahead of that mean at the slow corner (Specification,
+section 12.6). The hop between two copies runs from a
 port register of one copy to a port register of the next through one buffer
 on each side. Its setup path is short. Its hold margin is small, about
 0.07 ns at the fast corner before the hold time of the capturing flip-flop is
@@ -50,10 +52,12 @@ credited, as derived in the specification, section 13.5. The chip must keep
 the difference between the clk_core arrivals at the pins of neighbouring
 copies well inside that margin. Two abutted copies are to be checked from the
 Liberty models and the LEF at the slow and fast corners in both modes
-(``make abutment``). It needs the models of the routed macro, so it has not
-run on them yet.
+(``make abutment``).
 
-The hold slack of the abutted hop has not been measured on a routed macro yet.
+On the routed macro of run R10 the check is clean at both corners in both
+modes. The tag hop has a hold slack of 0.143 ns at the fast corner and a
+setup slack of 5.373 ns at the slow corner, and the scan hop 0.349 ns of
+hold at fast.
 
 The tag router drives the west pins of the west-most copy and must meet the
 same port timing. The east pins of the east-most copy drive the chip's tag

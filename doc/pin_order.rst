@@ -34,13 +34,13 @@ the pin shape.
      - scan_in[3:0], ring_in_valid, ring_in_data[7:0], tag_in_valid,
        tag_in_source[5:0], tag_in_time[47:0]
      - Metal3
-     - 199.50 to 368.34
+     - 200.34 to 369.18
      - 2.52
    * - East
      - scan_out[3:0], ring_out_valid, ring_out_data[7:0], tag_out_valid,
        tag_out_source[5:0], tag_out_time[47:0]
      - Metal3
-     - 199.50 to 368.34
+     - 200.34 to 369.18
      - 2.52
    * - North
      - scan_en, rst_core_n, clk_core, clk_ring, rst_ring_n
@@ -51,4 +51,4 @@ the pin shape.
 The file ``doc/pin_order.csv`` lists every pin with its edge, offset, layer
 and direction. It is written by ``make pin-order`` from the floorplan
 database, so it follows the floorplan script, and it is committed with that
-generator. The outline is 1,670.88 um by 1,118.88 um.
+generator. The outline is 1,676.64 um by 1,122.66 um.

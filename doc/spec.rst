@@ -1724,21 +1724,26 @@ north row to a root in the lane band. It reaches the tag band through the
 channel of the middle row. The SRAM clock pins are on the same tree, and the
 clock gates sit at the heads of their branches.
 
-The port registers of the tag band share one balanced branch. These are tag
-stages 1 and 4 and the first and last register of each scan chain. Their
-clock arrivals stay within 0.1 ns of each other at every corner, because the
-hold margin of the abutted hop is small (section 13.5). The clk_ring tree
-serves only the ring node and its port registers.
+The port registers are tag stages 1 and 4 and the first and last register
+of each scan chain. Those of the west edge and those of the east edge each
+have a branch of their own, and the two are balanced together. Their clock
+arrivals stay within 0.1 ns of each other at every corner, because the hold
+margin of the abutted hop is small (section 13.5). The port branches are
+left 0.2 ns ahead of the register branches at the slow corner, which gives
+the tag inputs, whose minimum delay of 0 ns counts from the mean arrival,
+their hold margin without a column of hold buffers at the west edge. The
+clk_ring tree serves only the ring node and its port registers.
 
 The insertion delay is at most 2.7 ns at the slow corner and the skew at most
 0.6 ns, because the chip balances four copies from one tree.
 
-After the clock tree, with parasitics estimated from placement (run R5,
-``make clock-check``), clk_core has an insertion delay of 2.400 ns at the
-slow corner and 1.184 ns at the fast corner, a skew of 0.570 ns and 0.350 ns
-over every register and SRAM clock pin, and the port registers lie within
-0.079 ns and 0.070 ns of each other. clk_ring has 1.600 ns of insertion delay
-at slow. These figures are not yet taken on a routed, extracted macro.
+On the routed macro with extracted parasitics (run R10, the final stage's
+clock figures), clk_core has an insertion delay of at most 2.582 ns at the
+slow corner and 1.163 ns at the fast corner, a spread of 0.537 ns and
+0.264 ns over every register and SRAM clock pin, and the port registers lie
+within 0.069 ns and 0.038 ns of each other, at a mean of 2.200 ns against
+2.391 ns over all pins at slow. clk_ring has at most 1.583 ns of insertion
+delay at slow.
 
 
 13 Timing budgets
@@ -1845,8 +1850,8 @@ two copies from the Liberty models and the LEF gives the final figure. If it
 shows no margin, delay is added in front of stage 1 within the hold-buffer
 limit.
 
-The hold slack of the abutted hop has not been measured on a routed macro
-yet.
+On the routed macro of run R10 the abutment check gives the tag hop a hold
+slack of 0.143 ns at the fast corner.
 
 
 14 Sign-off and hand-off
@@ -1867,28 +1872,28 @@ Table 27 lists the targets.
      - Measured
    * - Setup and hold, both modes, slow and fast, 5% OCV
      - met
-     - not routed yet (R6)
+     - setup -1.130 ns at slow, hold -0.022 ns at fast (R10)
    * - Clock insertion delay at the slow corner
      - at most 2.7 ns
-     - 2.400 ns before routing (R5)
+     - 2.711 ns, late with the OCV derate (R10)
    * - Clock skew
      - at most 0.6 ns
-     - 0.570 ns before routing (R5)
+     - 0.564 ns (R10)
    * - Spread of the port branch
      - at most 0.1 ns
-     - 0.079 ns before routing (R5)
+     - 0.073 ns (R10)
    * - Hold buffers
      - below 8% of cell area
-     - 1.28% before routing (R5)
+     - 1.75% (R10)
    * - Static IR drop
      - at most 3% per rail
-     - not run yet
+     - 0.22% on VDD, 0.25% on VSS (R10)
    * - Liberty port timing against the extracted macro
      - within 100 ps
-     - not run yet
+     - within 54 ps (R10)
    * - Two abutted copies from models and LEF, slow and fast
      - time clean
-     - not run yet
+     - clean (R10)
    * - Acquisition cycles at two lanes
      - at most 15,000
      - 12,138 (24,275 at one lane)
@@ -1902,8 +1907,8 @@ Table 27 lists the targets.
 The last three entries come from the workload run of the testbench on
 2026-12-25 (section 6.8).
 
-Entries of Table 27 without a figure have not been measured yet, because they
-need the routed macro.
+The other entries come from the routed macro of run R10, through the
+sign-off command and ``make own-checks``.
 
 The workload run of the testbench prints ``FIGURE acquire_cycles``,
 ``FIGURE track_cycles``, ``FIGURE lanes`` and ``FIGURE binner_drops``. A

@@ -98,10 +98,40 @@ router's markers.
      - 0
      - 0
      - 489,884
+   * - R9
+     - 2026-12-26
+     - global route (stopped), port registers held at the edges
+     - -1.605 (tree)
+     - -7.718 (tree)
+     - +0.063 (tree)
+     - 181
+     - n/a
+     - 500,820 (tree)
+   * - R10
+     - 2026-12-26
+     - routed, filled, GDS (extracted), signed off as it stands
+     - -1.130
+     - -9.732
+     - +0.016 (fast -0.022)
+     - 23
+     - 0
+     - 499,532
+   * - R11
+     - 2026-12-26
+     - repair of R10 on extracted wires (stopped in the router)
+     - -1.130 (before repair)
+     - -12.056
+     - +0.016
+     - n/a
+     - n/a
+     - n/a
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
-``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst`` and
-``r8_routed.rst``.
-Overflow of R5 is not given because the tree stage does not route. R7 is
+``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
+``r8_routed.rst`` and ``r9_r11_ports_and_sign_off.rst``. The sign-off
+command's figures of R10 are in ``signoff.csv``.
+Overflow of R5 is not given because the tree stage does not route. R9's
+figures are those at the end of the tree stage, with placement parasitics,
+and its overflow is the global route's before repair. R7 is
 R4 again with the SDC of commit 920a1c4 (R6 says why), and its floorplan
 check passed.
