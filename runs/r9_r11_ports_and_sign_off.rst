@@ -107,9 +107,14 @@ typical and fast corners, and then the own checks. The command's own lines
 The other checks that ran passed: lock, design, size, placement, structure,
 antenna, bench, grid, crossings, equiv, parasitics, corners, coverage,
 macros, exceptions, clocks, constrained, sdc, gatesim, mutants, power,
-routing and rtl. The run failed rather than stayed open because
-``signoff/pending`` was written while it ran. A run of slack and electrical
-alone with the list in place ended ``open: slack, electrical``.
+routing and rtl. That run failed rather than stayed open because
+``signoff/pending`` was written while it ran, and it recorded
+``runs/signoff.csv``. A second ``make signoff`` on the same layout, with the
+list in place, ended::
+
+    PASS  drc          3 of 3 items passed, 1391 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN tsync (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The own checks (``make own-checks``)::
 

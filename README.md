@@ -49,16 +49,15 @@ slow, typical and fast corners, and then runs the project's own checks. The
 command's report is in `build/signoff/tsync/`, the own checks' output in
 `build/checks/`.
 
-The run of `make signoff` on R10 passed 27 of the command's checks, among
-them DRC, LVS, antenna, routing, gate-level simulation, equivalence, the
-comparison with the RTL, crossings, power and IR drop. It failed slack and
-electrical, and of the own checks the clock check (insertion delay). It ended
-with SIGNOFF FAIL, because the pending list was written while it ran; a run of
-slack and electrical with the list in place shows both as open. Every miss
-stands in `signoff/pending` with its figure: rows keyed `tsync:CHECK:ITEM` for the
+The last run of `make signoff` on R10 ended with SIGNOFF OPEN: 28 of the
+command's checks passed, among them DRC, LVS, antenna, routing, gate-level
+simulation, equivalence, the comparison with the RTL, crossings, power, IR drop
+and the record, and slack and electrical stayed open. Of the own checks the
+clock check failed on the insertion delay. Every miss stands in
+`signoff/pending` with its figure: rows keyed `tsync:CHECK:ITEM` for the
 command's checks, and rows without a colon for the own checks. The command's
-main figures of that run are recorded in `runs/signoff.csv`, and its own lines
-are quoted in `runs/r9_r11_ports_and_sign_off.rst`.
+main figures are recorded in `runs/signoff.csv`, and its own lines are quoted
+in `runs/r9_r11_ports_and_sign_off.rst`.
 
 The design is not signed off.
 
