@@ -6,6 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 include flow/settings.mk
+include flow/handoff.mk
+include flow/correlation.mk
 
 export BUILD_DIR ?= build/tsync
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -57,7 +59,7 @@ synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/synth.tcl,LANES SYNTH_%,1_synth.v,$(YOSYS) flow/synth.tcl)
 
 floorplan: synth
-	$(call stage,2_floorplan,$(BUILD_DIR)/1_synth.v flow/libraries.tcl flow/floorplan.tcl $(SDC_FUNC),FLOORPLAN_%,2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,2_floorplan,$(BUILD_DIR)/1_synth.v flow/libraries.tcl flow/pins.tcl flow/floorplan.tcl $(FLOORPLAN_PIN_ORDER) $(SDC_FUNC),FLOORPLAN_%,2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb flow/libraries.tcl flow/pdn.tcl,PDN_%,3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
@@ -73,7 +75,7 @@ cts: place
 	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/layers.tcl flow/cts.tcl $(SDC_FUNC),CTS_% ROUTE_ADJUST_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN CTS_HOLD_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
 
 eco: route
 	$(call stage,6_eco,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/eco.tcl $(SDC_FUNC),ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco.tcl)
@@ -117,6 +119,12 @@ liberty: final
 	    || { tail -n 20 $(BUILD_DIR)/views_$(corner).log; exit 1; };)
 
 ci-flow: check
+
+# Prints the flow's environment, so that one stage script can be run by
+# hand: eval "$$(make -s flow-env BUILD_DIR=...)"
+.PHONY: flow-env
+flow-env:
+	@export -p
 
 clean:
 	rm -rf $(BUILD_DIR)

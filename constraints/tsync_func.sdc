@@ -20,6 +20,11 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 
 set_max_fanout 8 [current_design]
 
+# Slew limit on every net, clocks included, well inside the cells'
+# characterized range. Long nets are then buffered before routing
+# rather than found slow once extracted.
+set_max_transition 1.0 [current_design]
+
 # ------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------

@@ -48,7 +48,7 @@ the pin shape.
      - 737.76 to 749.28
      - 2.88
 
-The file ``doc/pin_order.csv`` lists every pin with its edge, offset, layer
+The file ``views/pin_order.csv`` lists every pin with its edge, offset, layer
 and direction. It is written by ``make pin-order`` from the floorplan
 database, so it follows the floorplan script, and it is committed with that
 generator. The outline is 1,676.64 um by 1,122.66 um.

@@ -1689,7 +1689,7 @@ enable pins lie on Metal4 on the north edge, above the channel of the north
 row. The supply pins are the TopMetal1 straps of section 12.5.
 
 The pin order, with the offset and layer of every pin, is delivered as the
-document choshi-TSYNC Pin Order and its table ``doc/pin_order.csv``, written
+document choshi-TSYNC Pin Order and its table ``views/pin_order.csv``, written
 from the floorplan by ``make pin-order``. The 68 pairs lie from 199.50 um to
 368.34 um above the south edge at a pitch of 2.52 um.
 

@@ -45,6 +45,10 @@ set core_height [microns [$core dy]]
 # Outline and starting utilization
 # ------------------------------------------------------------------
 
+result die [expr {abs([microns [$die dx]] - $::env(FLOORPLAN_DIE_WIDTH)) < 0.005
+                && abs([microns [$die dy]] - $::env(FLOORPLAN_DIE_HEIGHT)) < 0.005}] \
+    [format "die %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
+
 set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - $::env(FLOORPLAN_ASPECT)) < 0.01}] \
     [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $aspect]

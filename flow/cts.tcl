@@ -79,7 +79,8 @@ puts "clock pins with a buffer of their own: $slow_pins"
 
 # Each tree is balanced on its own, so the branches of a clock are
 # brought to its latest register branch by delay buffers at their
-# start. The SRAM branches are left earlier by a set advance, because
+# start. A branch takes a buffer only when it is early by most of a
+# buffer's delay, because one too many sets the insertion delay. The SRAM branches are left earlier by a set advance, because
 # the SRAM inputs need about 1 ns of hold at slow and the read paths
 # bind setup, while the write paths have slack to spare. The port
 # branches are left earlier too, because the tag inputs' minimum delay
@@ -119,7 +120,7 @@ for {set round 0} {$round < $::env(CTS_BRANCH_ROUNDS)} {incr round} {
         } elseif {[string match */port_* $branch]} {
             set target [expr {$target - $::env(CTS_PORT_ADVANCE)}]
         }
-        set count [expr {round(($target - $mean) / $::env(CTS_TRUNK_DELAY))}]
+        set count [expr {int(($target - $mean) / $::env(CTS_TRUNK_DELAY) + $::env(CTS_PAD_ROUNDING))}]
         set start [$block findInst [dict get $branch_start $branch]]
         lassign [$start getLocation] x y
         for {set i 0} {$i < $count} {incr i} {

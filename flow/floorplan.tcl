@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/libraries.tcl
+source flow/pins.tcl
 
 read_verilog [build_path 1_synth.v]
 link_design $::env(DESIGN)
@@ -108,19 +109,14 @@ foreach row [list $north_row $middle_row $south_row] edges {{west north} {west} 
     }
 }
 
-set site_width  0.48
-set row_height  3.78
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect      $::env(FLOORPLAN_ASPECT)
-
-set core_area   [expr {$cell_area / $utilization + $sram_area}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
-
+# The outline is fixed with the RTL, so a new netlist moves neither the
+# die nor a pin. The utilization that it gives is reported.
 set margin_x $::env(FLOORPLAN_MARGIN_X)
 set margin_y $::env(FLOORPLAN_MARGIN_Y)
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width   $::env(FLOORPLAN_DIE_WIDTH)
+set die_height  $::env(FLOORPLAN_DIE_HEIGHT)
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -279,6 +275,32 @@ foreach name $north_pins {
     place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -pin_size {0.2 1.0} -force_to_die_boundary
     set x [expr {$x + 2.88}]
 }
+
+# ------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------
+
+# The pins must stand where the committed pin order puts them, because
+# the chip is laid out to that table.
+set expected [lsort [read_pin_order $::env(FLOORPLAN_PIN_ORDER)]]
+set placed_pins [lsort [pin_rows]]
+set moved 0
+foreach row $placed_pins {
+    if {$row ni $expected} {
+        puts "pin order: placed $row"
+        incr moved
+    }
+}
+foreach row $expected {
+    if {$row ni $placed_pins} {
+        puts "pin order: expected $row"
+        incr moved
+    }
+}
+if {$moved} {
+    error "$moved pin rows differ from $::env(FLOORPLAN_PIN_ORDER)"
+}
+puts "pin order: [llength $placed_pins] pins as in $::env(FLOORPLAN_PIN_ORDER)"
 
 # ------------------------------------------------------------------
 # Records for the later stages and the floorplan check

@@ -48,24 +48,25 @@ puts $report "global route"
 puts $report [format "%-24s %10d" "global route overflow" $overflow]
 write_slack_rows $report
 
-# Paths that miss setup on the routed lengths are repaired here, and
-# only the nets that change are routed again.
-if {[sta::worst_slack_cmd max] < 0} {
-    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-    repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
-    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
-    global_route -start_incremental
-    # A wider search than the default 240 um, as in the tree stage
-    detailed_placement -max_displacement {1000 1000}
-    set rerouted [route_globally -end_incremental -allow_congestion \
-        -congestion_report_file [build_path 6_route_congestion.rpt]]
-    if {$rerouted >= 0} { set overflow $rerouted }
-    estimate_parasitics -global_routing
+# Slew, load, setup and hold misses on the routed lengths are repaired
+# here, and only the nets that change are routed again.
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+global_route -start_incremental
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 
-    puts $report "\nafter setup repair"
-    puts $report [format "%-24s %10d" "global route overflow" $overflow]
-    write_slack_rows $report
-}
+# A wider search than the default 240 um, as in the tree stage
+detailed_placement -max_displacement {1000 1000}
+set rerouted [route_globally -end_incremental -allow_congestion \
+    -congestion_report_file [build_path 6_route_congestion.rpt]]
+if {$rerouted >= 0} { set overflow $rerouted }
+estimate_parasitics -global_routing
+
+puts $report "\nafter repair"
+puts $report [format "%-24s %10d" "global route overflow" $overflow]
+write_slack_rows $report
 close $report
 puts [exec cat [build_path 6_route_grt.rpt]]
 write_clock_figures [build_path 6_route_grt_clocks.rpt]

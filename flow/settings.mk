@@ -54,12 +54,19 @@ export SYNTH_LOAD_FF     = 6.0
 # Floorplan
 # ------------------------------------------------------------------
 
-# Starting utilization: cell area of the scan netlist over the core
-# less the SRAMs and their keep-outs. Outline 3:2, long side east-west.
-export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_ASPECT      = 1.5
+# Outline frozen with the RTL. It was sized for 52% starting
+# utilization (cell area of the scan netlist over the core less the
+# SRAMs and their keep-outs) at 3:2, long side east-west, and the
+# floorplan check holds each new netlist to both.
+export FLOORPLAN_DIE_WIDTH   = 1676.64
+export FLOORPLAN_DIE_HEIGHT  = 1122.66
 export FLOORPLAN_MARGIN_X    = 7.68
 export FLOORPLAN_MARGIN_Y    = 7.56
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT      = 1.5
+
+# The floorplan stage fails where a pin differs from this table.
+export FLOORPLAN_PIN_ORDER   = views/pin_order.csv
 
 # Keep-outs around every SRAM, on the pin edge and on the others
 export FLOORPLAN_KEEPOUT_PIN   = 10
@@ -113,13 +120,19 @@ export PLACE_PORT_REGISTERS = free
 # Clock tree
 # ------------------------------------------------------------------
 
-# Leaf clusters of at most 8 sinks, the Liberty fanout limit. SRAM
-# clock pins go in pairs, which keeps their slew low.
+# Leaf clusters of at most 8 sinks, the Liberty fanout limit. The
+# builder clusters only trees of 200 sinks or more, so smaller branches
+# get their leaf buffers from the trunk script. SRAM clock pins go in
+# pairs, which keeps their slew low. Buffers 200 um apart on the long
+# wires gave 0.18 ns less insertion delay than 100 um, at 0.19 ns of
+# clock-pin slew at slow.
 export CTS_CLUSTER_SIZE           = 8
+export CTS_LEAF_BELOW             = 200
+export CTS_LEAF_BUF               = sg13g2_buf_4
 export CTS_CLUSTER_DIAMETER       = 60
 export CTS_MACRO_CLUSTER_SIZE     = 2
 export CTS_MACRO_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE           = 100
+export CTS_BUF_DISTANCE           = 200
 export CTS_BUF_LIST               = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF               = sg13g2_buf_16
 
@@ -131,6 +144,7 @@ export CTS_TRUNK_SPACING    = 200
 export CTS_TRUNK_CROSSING   = 40
 export CTS_TRUNK_DELAY      = 0.10
 export CTS_BRANCH_ROUNDS    = 3
+export CTS_PAD_ROUNDING     = 0.3
 export CTS_SRAM_ADVANCE     = 0.20
 export CTS_PORT_ADVANCE     = 0.20
 
@@ -144,15 +158,17 @@ export CTS_SLEW_CELL  = sg13g2_buf_8
 export CTS_PORT_SPREAD     = 0.07
 export CTS_PORT_BUFFER_GAP = 0.15
 export CTS_PORT_DELAY_CELL = sg13g2_buf_1
-export CTS_PORT_SIZES      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_PORT_SIZES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_PORT_ROUNDS     = 4
 
 # The tree stage repairs once on placement estimates and once on a
-# global route. Setup reads worse at global route than once extracted.
+# global route. Hold is repaired at slow and fast together, with room
+# for the change from estimate to extraction. Slew and load are
+# repaired to 80% of the SDC's and the cells' limits.
 export CTS_SETUP_MARGIN = 0.10
-export CTS_HOLD_MARGIN  = 0.04
-export CTS_SLEW_MARGIN  = 50
-export CTS_CAP_MARGIN   = 50
+export CTS_HOLD_MARGIN  = 0.08
+export CTS_SLEW_MARGIN  = 20
+export CTS_CAP_MARGIN   = 20
 
 # ------------------------------------------------------------------
 # Routing

@@ -109,6 +109,7 @@ proc centroid {iterms} {
 # ------------------------------------------------------------------
 
 set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+set leaf_master  [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)]
 set ports [port_registers]
 
 # branch_of: instance -> branch, for the balance after the tree
@@ -147,6 +148,47 @@ proc sink_groups {net} {
     return $groups
 }
 
+# The builder clusters the sinks of large nets only. Smaller branches
+# came out as deep trees without leaf buffers, 0.2 ns later than the
+# others and with 16 sinks on one buffer, so their sinks are split here
+# into groups of at most CTS_CLUSTER_SIZE, each behind a leaf buffer,
+# by halving the longer side at the median.
+proc leaf_groups {iterms} {
+    if {[llength $iterms] <= $::env(CTS_CLUSTER_SIZE)} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [leaf_groups [lmap point [lrange $sorted 0 $half-1] { lindex $point 0 }]] \
+        [leaf_groups [lmap point [lrange $sorted $half end] { lindex $point 0 }]]]
+}
+
+proc add_leaves {name tap_net iterms} {
+    set leaves 0
+    foreach group [leaf_groups $iterms] {
+        set leaf [odb::dbInst_create [ord::get_db_block] $::leaf_master [string map {/ _} clk_leaf_${name}_$leaves]]
+        lassign [centroid $group] x y
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        set net [odb::dbNet_create [ord::get_db_block] [string map {/ _} clknet_leaf_${name}_$leaves]]
+        $net setSigType CLOCK
+        [$leaf findITerm X] connect $net
+        [$leaf findITerm A] connect $tap_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr leaves
+    }
+    return $leaves
+}
+
 # One buffered branch from the driver net to each group. A clock gate
 # ends its branch, and its own sinks branch again from its output.
 proc grow_branches {prefix driver_net start_x start_y} {
@@ -166,6 +208,9 @@ proc grow_branches {prefix driver_net start_x start_y} {
                 $iterm disconnect
                 $iterm connect $tap_net
                 dict set ::branch_of [[$iterm getInst] getName] $name
+            }
+            if {[llength $iterms] < $::env(CTS_LEAF_BELOW) && [llength $iterms] > $::env(CTS_CLUSTER_SIZE)} {
+                puts "branch $name: [add_leaves $name $tap_net $iterms] leaf buffers"
             }
             lappend ::tree_nets [$tap_net getName]
             set end [$tap findITerm A]
@@ -206,6 +251,22 @@ foreach clock {clk_core clk_ring} {
         }
     }
     grow_branches $clock [[$root findITerm X] getNet] $root_x $root_y
+}
+
+# A root or trunk buffer that feeds more branches than the fanout limit
+# gets a twin beside it on the same input net, which takes half of its
+# loads without adding a stage.
+foreach inst [$block getInsts] {
+    if {![string match clk_root_* [$inst getName]] && ![string match clk_trunk_* [$inst getName]]} continue
+    set loads [lsearch -all -inline -not [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+    set twin [new_buffer [$inst getName]_twin [$inst getLocation]]
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+        $iterm disconnect
+        $iterm connect [[$twin findITerm X] getNet]
+    }
+    puts "[$inst getName]: [llength $loads] loads shared with [$twin getName]"
 }
 
 # Power for the new buffers

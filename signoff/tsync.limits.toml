@@ -91,3 +91,13 @@ max    = 2000
 [[goal]]
 figure = "bench_binner_drops"
 max    = 0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# The outline is fixed at RTL freeze: 1,676.64 um x 1,122.66 um, 3:2 with
+# the long side east-west, from 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 1882300

@@ -25,13 +25,18 @@ read_db $database
 
 # OpenSTA applies set_max_transition on a clock to its clock paths
 # when -clock_path is given and also when neither path flag is, so
-# both forms are recorded on their way in.
+# both forms are recorded on their way in. A limit on the design holds
+# every clock path too.
 set limits {}
 rename set_max_transition check_set_max_transition
 proc set_max_transition {args} {
     set flags [lsearch -all -inline -glob $args -*]
     set values [lsearch -all -inline -not -glob $args -*]
-    if {"-clock_path" in $flags || "-data_path" ni $flags} {
+    if {[lindex $values 1] eq [current_design]} {
+        foreach clock [all_clocks] {
+            lappend ::limits [list [sta::get_name $clock] [lindex $values 0]]
+        }
+    } elseif {"-clock_path" in $flags || "-data_path" ni $flags} {
         sta::parse_clk_cell_port_args [lindex $values 1] clocks cells ports
         foreach clock $clocks {
             lappend ::limits [list [sta::get_name $clock] [lindex $values 0]]

@@ -65,7 +65,7 @@ The design is not signed off.
 
 The RTL is frozen at commit 7f24c02. Later RTL changes need a reason from a
 report, a review or a failing test. The pin order that goes with it is
-`doc/pin_order.csv`, described in `doc/pin_order.rst`, and `make pin-order`
+`views/pin_order.csv`, described in `doc/pin_order.rst`, and `make pin-order`
 writes it from the floorplan.
 
 ## Layout of the repository
@@ -107,7 +107,7 @@ The project's own checks for what the sign-off tool does not measure are
 `make hold-share`, `make topmetal2`, `make liberty-compare`, `make abutment` and
 `make ir-sources`, and `make own-checks` runs them all. Icarus 13 cannot read
 three of the FFT files, so `make xcheck` runs Icarus on the Yosys elaboration
-of the RTL. `make pin-order` writes `doc/pin_order.csv`. The macro is one
+of the RTL. `make pin-order` writes `views/pin_order.csv`. The macro is one
 hardened level, so flat timing across a hierarchy does not apply.
 
 Tools needed: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
