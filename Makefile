@@ -65,20 +65,20 @@ pdn: floorplan
 	$(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb flow/libraries.tcl flow/pdn.tcl,PDN_%,3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(BUILD_DIR)/3_pdn.odb flow/libraries.tcl flow/place.tcl flow/scan.tcl $(SDC_FUNC),PLACE_% FLOORPLAN_KEEPOUT_OTHER FLOORPLAN_PORT_%,4_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,4_place,$(BUILD_DIR)/3_pdn.odb flow/libraries.tcl $(RC_TCL) flow/place.tcl flow/scan.tcl $(SDC_FUNC),PLACE_% FLOORPLAN_KEEPOUT_OTHER FLOORPLAN_PORT_%,4_place.odb,$(OPENROAD) flow/place.tcl)
 
 # The floorplan and scan check always runs, and fails when it cannot.
 check: place
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/4_place_check.log
 
 cts: place
-	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl flow/figures.tcl flow/trunk.tcl flow/layers.tcl flow/cts.tcl $(SDC_FUNC),CTS_% ROUTE_ADJUST_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.odb flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/trunk.tcl flow/layers.tcl flow/cts.tcl $(SDC_FUNC),CTS_% ROUTE_ADJUST_% FLOORPLAN_KEEPOUT_OTHER PLACE_PADDING,5_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN CTS_HOLD_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN CTS_HOLD_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,6_eco,$(BUILD_DIR)/6_route.odb flow/libraries.tcl flow/figures.tcl flow/layers.tcl flow/eco.tcl $(SDC_FUNC),ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,6_eco,$(BUILD_DIR)/6_route.odb flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl flow/eco.tcl $(SDC_FUNC),ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,6_final,$(BUILD_DIR)/6_eco.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)
@@ -264,9 +264,16 @@ endef
 
 .PHONY: clock-check hold-share topmetal2 liberty-compare abutment ir-sources own-checks
 
+# Insertion delay, skew and port-branch spread in each mode and corner,
+# and the slew at every pin of the clock networks where a mode's SDC
+# limits it
 clock-check:
 	@mkdir -p $(CHECK_DIR); status=0; \
-	$(foreach corner,slow typical fast,$(call check_session,clock_$(corner),CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$(corner) CHECK_SPEF=$(SPEF_$(corner)) $(CHECK_RUN) flow/checks/clock_check.tcl)) \
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,$(call check_session,clock_$(mode)_$(corner),CHECK_DB=$(CLOCK_DB) \
+	    CHECK_MODE=$(mode) CHECK_SDC=$(SDC_$(mode)) CHECK_CORNER=$(corner) CHECK_SPEF=$(SPEF_$(corner)) $(CHECK_RUN) flow/checks/clock_check.tcl))) \
+	$(foreach mode,func shift,$(call check_session,clock_slew_$(mode),CHECK_DB=$(CLOCK_DB) CHECK_MODE=$(mode) \
+	    CHECK_SDC=$(SDC_$(mode)) CHECK_SPEF_slow=$(SPEF_slow) \
+	    CHECK_SPEF_typical=$(SPEF_typical) CHECK_SPEF_fast=$(SPEF_fast) $(CHECK_RUN) flow/checks/clock_slew.tcl)) \
 	exit $$status
 
 hold-share:
@@ -274,14 +281,10 @@ hold-share:
 	$(call check_session,hold_share,CHECK_DB=$(HOLD_DB) $(CHECK_RUN) flow/checks/hold_share.tcl) \
 	exit $$status
 
-# The clock-path slew is measured only where a mode's SDC limits it.
 topmetal2:
 	@mkdir -p $(CHECK_DIR); status=0; \
 	$(call check_session,topmetal2_gds,$(PYTHON_EXE) flow/checks/topmetal2.py $(LAYER_MAP) $(FINAL_GDS)) \
 	$(call check_session,topmetal2_db,CHECK_DB=$(FINAL_DB) $(CHECK_RUN) flow/checks/topmetal2.tcl) \
-	$(foreach mode,func shift,$(call check_session,clock_slew_$(mode),CHECK_DB=$(FINAL_DB) CHECK_MODE=$(mode) \
-	    CHECK_SDC=$(SDC_$(mode)) CHECK_SPEF_slow=$(SPEF_slow) \
-	    CHECK_SPEF_typical=$(SPEF_typical) CHECK_SPEF_fast=$(SPEF_fast) $(CHECK_RUN) flow/checks/clock_slew.tcl)) \
 	exit $$status
 
 liberty-compare:

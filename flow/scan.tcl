@@ -82,11 +82,23 @@ foreach inst [concat $core_flops $ring_flops] {
 
 # Each chain starts and ends on the clk_core flop nearest to its pins,
 # so the ends sit with the tag registers at the edges. No synchronizer
-# stage ends a chain.
+# stage ends a chain. The ends join the port branch of the clock tree,
+# so they are taken from the free-running flops: a gated end made a
+# port branch of its own behind the gate, 0.2 ns later than the rest.
+proc gated {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc nearest {flops point} {
     set best ""
     foreach inst $flops {
         if {[info exists ::used($inst)] || [info exists ::partner($inst)] || [info exists ::paired($inst)]} continue
+        if {[gated $inst]} continue
         set d [distance [location $inst] $point]
         if {$best eq "" || $d < $best_distance} {
             set best $inst

@@ -28,7 +28,8 @@ export TYPICAL_LIB    = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 export SRAM_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
 export SRAM_TYPICAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
-export RC_TCL         = $(PLATFORM)/setRC.tcl
+export RC_TCL         = flow/rc.tcl
+export PLATFORM_RC_TCL = $(PLATFORM)/setRC.tcl
 export RCX_RULES      = $(PLATFORM)/IHP_rcx_patterns.rules
 export GDS_FILES      = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
 

@@ -67,6 +67,7 @@ proc pin_box {mterm} {
 set width [$master getWidth]
 set hops {}
 set longest 0.0
+set misaligned {}
 dict for {output input} $partner {
     set indices [lindex [dict get $buses $output] 1]
     foreach index [expr {[llength $indices] ? $indices : {""}}] {
@@ -80,6 +81,9 @@ dict for {output input} $partner {
         set dy [expr {max(0, [$to yMin] - [$from yMax], [$from yMin] - [$to yMax])}]
         set gap [expr {double($dx + $dy) / $dbu}]
         set longest [expr {max($longest, $gap)}]
+        if {[$from yMin] != [$to yMin] || [$from yMax] != [$to yMax] || $gap > 0} {
+            lappend misaligned "$output$suffix to $input$suffix"
+        }
         lappend hops [list $output$suffix $input$suffix $gap [[$from getTechLayer] getName]]
     }
 }
@@ -137,16 +141,16 @@ link_design ${design}_pair
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Wire of each hop from its gap on the pins' layer, by the flow's
+# Wire of each hop from its gap on the pins' layer, by the platform's
 # layer resistance and capacitance per um
-set stream [open [need_file $::env(RC_TCL) "layer RC file"]]
+set stream [open [need_file $::env(PLATFORM_RC_TCL) "layer RC file"]]
 set rc_text [read $stream]
 close $stream
 foreach hop $hops {
     lassign $hop output input gap layer
     if {$gap == 0.0} continue
     if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
-        error "cannot run: $::env(RC_TCL) gives no resistance and capacitance of $layer"
+        error "cannot run: $::env(PLATFORM_RC_TCL) gives no resistance and capacitance of $layer"
     }
     set load [get_property [get_lib_pins */$design/$input] capacitance]
     set wire_capacitance [expr {$capacitance * $gap}]
@@ -203,7 +207,11 @@ foreach side {max min} {
 # Verdict
 # ------------------------------------------------------------------
 
-set failures 0
+# Twins must stand at exactly one offset, because the chip joins them
+# by abutment alone.
+set failures [llength $misaligned]
+puts [format "%-5s %-26s %d of %d pin pairs off their twins%s" [expr {$failures ? "FAIL" : "PASS"}] \
+    "pin pairs $corner $mode" $failures [llength $hops] [expr {$failures ? ", first [lindex $misaligned 0]" : ""}]]
 dict for {hop kinds} $results {
     foreach kind {setup hold} {
         lassign [dict get $kinds $kind] slack endpoint timed share latency

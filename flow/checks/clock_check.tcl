@@ -5,15 +5,16 @@
 source flow/checks/corner.tcl
 
 set corner   [need_env CHECK_CORNER]
+set mode     [need_env CHECK_MODE]
 set database [need_file [need_env CHECK_DB] "database"]
 set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 
 read_physical
 read_corner $corner
 read_db $database
-read_sdc [need_file $::env(SDC_FUNC) "SDC"]
+read_sdc [need_file [need_env CHECK_SDC] "SDC"]
 set parasitics [load_parasitics $spef]
-puts "clock check of $database at $corner, parasitics $parasitics"
+puts "clock check of $database in $mode mode at $corner, parasitics $parasitics"
 
 set failures 0
 proc judge {name value limit detail} {
@@ -80,11 +81,11 @@ foreach clock $clocks {
     puts [format "%-9s %5d clock pins (%d of them SRAM), insertion %.3f to %.3f ns" \
         $clock [dict size $pins] $macros $low $high]
     if {$corner eq "slow"} {
-        judge "insertion delay $clock $corner" $high $::env(CLOCK_INSERTION_MAX) $high_pin
+        judge "insertion delay $clock $mode $corner" $high $::env(CLOCK_INSERTION_MAX) $high_pin
     } else {
-        puts [format "info  %-36s %7.3f ns  judged at slow only" "insertion delay $clock $corner" $high]
+        puts [format "info  %-36s %7.3f ns  judged at slow only" "insertion delay $clock $mode $corner" $high]
     }
-    judge "skew $clock $corner" [expr {$high - $low}] $::env(CLOCK_SKEW_MAX) "$low_pin to $high_pin"
+    judge "skew $clock $mode $corner" [expr {$high - $low}] $::env(CLOCK_SKEW_MAX) "$low_pin to $high_pin"
 }
 
 # ------------------------------------------------------------------
@@ -173,14 +174,14 @@ foreach inst [lsort -unique $port_registers] {
     dict set branch $pin [dict get $latency clk_core $pin]
 }
 lassign [extremes $branch] low low_pin high high_pin
-judge "port-branch spread $corner" [expr {$high - $low}] $::env(CLOCK_PORT_SPREAD_MAX) \
+judge "port-branch spread $mode $corner" [expr {$high - $low}] $::env(CLOCK_PORT_SPREAD_MAX) \
     [format "%d registers, %.3f ns at %s to %.3f ns at %s" [dict size $branch] $low $low_pin $high $high_pin]
 
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
-puts "clock check at $corner: $failures failed"
+puts "clock check in $mode mode at $corner: $failures failed"
 if {$failures} {
     exit 1
 }
