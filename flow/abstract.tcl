@@ -2,9 +2,142 @@
 # abstract.tcl    LEF abstract of the final layout
 # ------------------------------------------------------------------
 
-source flow/libraries.tcl
+set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : $::env(THREADS)}]
 
-read_db [build_path 6_final.odb]
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+read_db [file join $::env(BUILD_DIR) 6_final.odb]
 
-file mkdir [build_path views]
-write_abstract_lef -bloat_occupied_layers [build_path views/$::env(DESIGN).lef]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : [file join $::env(BUILD_DIR) views]}]
+file mkdir $views
+set output [file join $views $::env(DESIGN).lef]
+
+# ------------------------------------------------------------------
+# Stock abstract
+# ------------------------------------------------------------------
+
+# write_abstract_lef gives every pin, the supply straps on TopMetal1
+# included, but obstructs the whole outline on each occupied layer, pins
+# and all. Its obstruction section is written afresh below.
+set stock [file join $views $::env(DESIGN).stock.lef]
+write_abstract_lef -bloat_occupied_layers $stock
+set stream [open $stock]
+set lines [split [string trimright [read $stream] \n] \n]
+close $stream
+file delete $stock
+
+set obs_start [lsearch -exact $lines "  OBS"]
+set obs_end [lsearch -exact -start $obs_start $lines "  END"]
+set macro_end [lsearch -exact $lines "END $::env(DESIGN)"]
+if {$obs_start < 0 || $obs_end < 0 || $macro_end != $obs_end + 1} {
+    error "write_abstract_lef gave no obstruction section at the end of $::env(DESIGN)"
+}
+set obs_layers {}
+foreach line [lrange $lines $obs_start $obs_end] {
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} { lappend obs_layers $layer }
+}
+
+# ------------------------------------------------------------------
+# Pin shapes by layer
+# ------------------------------------------------------------------
+
+proc um {value} {
+    set text [format %.3f [expr {$value / double($::dbu)}]]
+    return [regsub {\.?0+$} $text ""]
+}
+
+proc rect {box} {
+    return "        RECT  [join [lmap value $box { um $value }] { }] ;"
+}
+
+set pin_shapes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend pin_shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Obstructions
+# ------------------------------------------------------------------
+
+# Each occupied layer is obstructed over the outline less its pins, so
+# the chip can reach every pin, the supply straps from above. TopMetal2
+# stays free for the chip's grid.
+proc outline_less {outline holes} {
+    lassign $outline x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    foreach hole $holes {
+        lassign $hole a0 b0 a1 b1
+        lappend xs [expr {max($x0, min($x1, $a0))}] [expr {max($x0, min($x1, $a1))}]
+    }
+    set xs [lsort -integer -unique $xs]
+
+    set slabs {}
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set covered {}
+        foreach hole $holes {
+            lassign $hole a0 b0 a1 b1
+            if {$a0 <= $left && $a1 >= $right} { lappend covered [list $b0 $b1] }
+        }
+        set free {}
+        set y $y0
+        foreach span [lsort -integer -index 0 $covered] {
+            lassign $span b0 b1
+            if {$b0 > $y} { lappend free [list $y [expr {min($b0, $y1)}]] }
+            set y [expr {max($y, $b1)}]
+        }
+        if {$y < $y1} { lappend free [list $y $y1] }
+        lappend slabs [list $left $right $free]
+    }
+
+    # Neighbouring slabs with the same free spans merge into one
+    set merged {}
+    foreach slab $slabs {
+        lassign $slab left right free
+        if {[llength $merged] && [lindex $merged end 2] eq $free && [lindex $merged end 1] == $left} {
+            lset merged end 1 $right
+        } else {
+            lappend merged $slab
+        }
+    }
+    set boxes {}
+    foreach slab $merged {
+        lassign $slab left right free
+        foreach span $free {
+            lappend boxes [list $left [lindex $span 0] $right [lindex $span 1]]
+        }
+    }
+    return $boxes
+}
+
+if {"TopMetal2" in $obs_layers} {
+    error "the layout uses TopMetal2, which belongs to the chip"
+}
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set obs_lines [list "  OBS"]
+foreach layer $obs_layers {
+    set holes [expr {[dict exists $pin_shapes $layer] ? [dict get $pin_shapes $layer] : {}}]
+    lappend obs_lines "    LAYER $layer ;"
+    foreach box [outline_less $outline $holes] { lappend obs_lines [rect $box] }
+}
+lappend obs_lines "  END"
+
+# ------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------
+
+set stream [open $output w]
+puts $stream "# generated by make lef (flow/abstract.tcl) from the final database; do not edit"
+puts $stream [join [concat [lrange $lines 0 $obs_start-1] $obs_lines [lrange $lines $macro_end end]] \n]
+close $stream
+puts "abstract of $::env(DESIGN) written to $output, obstructions on [join $obs_layers {, }]"

@@ -128,3 +128,79 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_ring_n"]
 reason = "ring reset pin, asserted asynchronously and released through the ring reset synchronizer"
+
+# ------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/tsync.lef"
+built     = "build/tsync/views/tsync.lef"
+
+[[rebuilt]]
+committed = "views/tsync_*.lib"
+built     = "build/tsync/views/tsync_*.lib"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The damaged databases are checked with place taken as built, so that
+# no flow stage runs in the copy.
+[[fault]]
+name  = "tag_path_five_cycles"
+patch = "tests/faults/tag_path_five_cycles.patch"
+fails = "bench"
+
+[[fault]]
+name    = "separation_keeps_mean"
+patch   = "tests/faults/separation_keeps_mean.patch"
+command = "python3 -m pytest -q model"
+says    = "FAILED model/test_model.py::test_four_point_delay"
+
+[[fault]]
+name    = "east_pin_off_twin"
+build   = "openroad -no_init -no_splash -threads 4 -exit tests/faults/east_pin_moved.tcl"
+command = "make -o place check THREADS=4"
+says    = "FAIL   west and east pins"
+needs   = ["build/tsync/4_place.odb"]
+
+[[fault]]
+name    = "lockup_latch_removed"
+build   = "openroad -no_init -no_splash -threads 4 -exit tests/faults/lockup_removed.tcl"
+command = "make -o place check THREADS=4"
+says    = "no lockup latch before"
+needs   = ["build/tsync/4_place.odb"]
+
+[[fault]]
+name    = "liberty_arc_moved"
+build   = "python3 tests/faults/liberty_arc_moved.py"
+command = "make liberty-compare"
+says    = "FAIL  tag_out late"
+needs   = ["build/tsync/6_final.odb", "build/tsync/6_final.spef", "build/tsync/6_final_slow.spef",
+           "build/tsync/6_final_fast.spef"]
+release = true
+
+[[fault]]
+name    = "abutted_pin_off_twin"
+build   = "python3 tests/faults/lef_pin_moved.py"
+command = "make abutment"
+says    = "FAIL  pin pairs"
+
+[[fault]]
+name  = "separation_keeps_product"
+patch = "tests/faults/separation_keeps_product.patch"
+fails = "bench"
+
+# The internal-net checks of the bench catch what no port shows.
+[[fault]]
+name    = "fft_gate_always_on"
+patch   = "tests/faults/fft_gate_always_on.patch"
+command = "make internal-checks"
+says    = "FFT datapath clock rose while the engine was idle"
+
+[[fault]]
+name    = "offset_pulse_no_reset"
+patch   = "tests/faults/offset_pulse_no_reset.patch"
+command = "make internal-checks"
+says    = "still up in core reset"
