@@ -155,17 +155,26 @@ xcheck:
 # Tests
 # ------------------------------------------------------------------
 
+# The bench runs again with checks on internal nets that no port shows:
+# the FFT clock gate and the register file's write pulses in reset.
+INTERNAL_DIR ?= build/internal_checks
+
+.PHONY: internal-checks
+internal-checks:
+	tb/internal_checks.sh $(INTERNAL_DIR)
+
 # The project's test command: model tests, the sign-off tool's function
-# checks (lock, design, bench, mutants, coverage), the flow through
-# placement with the floorplan check, and the early sign-off run on the
-# placed database. Each step runs even after a failure, and the closing
-# line counts them.
+# checks (lock, design, bench, mutants, coverage), the internal-net
+# checks, the flow through placement with the floorplan check, and the
+# early sign-off run on the placed database. Each step runs even after a
+# failure, and the closing line counts them.
 .PHONY: test
 test:
 	@passed=0; failed=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; fi; }; \
 	step model python3 -m pytest -q model; \
 	step function signoff run signoff/tsync.toml --only lock,design,bench,mutants,coverage --out build/signoff_function; \
+	step internal $(MAKE) --no-print-directory internal-checks; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/tsync.toml --early $(BUILD_DIR)/4_place.odb; \
 	echo "$$passed passed, $$failed failed"; \
