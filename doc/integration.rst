@@ -6,74 +6,712 @@
 choshi-TSYNC Integration Notes
 ==============================
 
-choshi-TSYNC is placed four times in a row on the chip, one copy per remote
+choshi-TSYNC is a hard macro of 1,676.64 um by 1,122.66 um on IHP SG13G2,
+clocked at 8.70 ns. The chip places four copies in a row, one per remote
 link. The copies abut east to west, so the tag bus, the register ring and the
-scan chains pass from copy to copy without chip-level wiring. The chip
-supplies the clocks, resets and scan enable on the north edge, the power
-straps on TopMetal2, the tag router at the west end of the row and the ring
-master at both ends.
+scan chains pass from copy to copy through abutted pins without chip-level
+wiring. The chip supplies the clocks, resets and scan enable on the north
+edge of each copy, the power straps on TopMetal2, the tag router at the west
+end of the row, the tag receiver at the east end and the ring master at both
+ends.
+
+The figures in these notes come from run R10, the latest routed macro, which
+is not signed off (section 9). Each measured figure stands in a table that
+names its run, and the tables will be renewed from the final run.
 
 
-1 Abutment
-==========
+1 Placement and pins
+====================
 
-The east edge of one copy abuts the west edge of the next. All copies have
-the same orientation. The 68 tag, ring and scan pins of each edge lie on
-Metal3 within the tag band, and each east pin has the same offset as its
-partner on the west edge, so the pins of neighbouring copies meet directly.
-Table 1 lists the pairs.
+1.1 Hand-off views
+------------------
 
-.. list-table:: Table 1. Abutted pin pairs
+Table 1 lists the views. ``make views`` writes them from the final database
+into ``build/tsync/views``, and ``make gds`` writes the layout to
+``build/tsync/6_final.gds``. The views of R10 exist, but the hand-off is made
+from the signed-off run.
+
+.. list-table:: Table 1. Views
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 18 34 48
 
-   * - East pins of a copy
-     - West pins of the next copy
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``tsync.lef``
+     - outline, signal pins on Metal3 and Metal4, supply pins on TopMetal1,
+       obstructions on Metal1 to TopMetal1 over the whole outline
+   * - Liberty
+     - ``tsync_slow.lib``, ``tsync_typ.lib``, ``tsync_fast.lib``
+     - port arcs and clock-tree latency at 1.08 V and 125 C, 1.20 V and
+       25 C, 1.32 V and -40 C
+   * - Netlist
+     - ``tsync.v``
+     - scan-inserted, routed netlist
+   * - SPEF
+     - ``tsync_slow.spef``, ``tsync_typ.spef``, ``tsync_fast.spef``
+     - extracted parasitics, nominal for typical, capacitance scaled by
+       1.12 for slow and 0.88 for fast
+   * - SDC
+     - ``tsync_func.sdc``, ``tsync_shift.sdc``
+     - constraints of the two modes (section 3.2)
+   * - GDS
+     - ``6_final.gds``
+     - layout
+   * - Pin order
+     - ``views/pin_order.csv`` in the repository
+     - all pins with their edge, offset, layer and direction
+
+The kit models its SRAMs at the fast corner only at -55 C, so the fast model
+combines standard cells at -40 C with SRAMs at -55 C.
+
+1.2 Row
+-------
+
+All copies are placed in orientation R0, as drawn in the LEF. The four copies
+stand at one y, side by side at a pitch of 1,676.64 um, the width of the
+macro, so the row measures 6,706.56 um by 1,122.66 um. A mirrored or rotated
+copy does not abut its neighbours. Copies are counted 0 to 3 from the west.
+
+1.3 Edge pins
+-------------
+
+The 68 pins of the west edge and the 68 pins of the east edge lie on Metal3
+at identical offsets. Each east pin of a copy therefore meets the west pin of
+the next copy that carries the same signal, with ``_in`` in place of
+``_out``. All 68 edge pins hop to the next copy: 55 tag, 9 ring and 4 scan
+pins. Offsets count upwards from the south edge to the centre of the pin
+shape, which is 0.2 um high and reaches 1.0 um into the macro. Table 2 gives
+the groups from south to north at a pitch of 2.52 um. The pin order lists
+all pins, and the document choshi-TSYNC Pin Order describes it.
+
+.. list-table:: Table 2. Edge pins, south to north
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - West edge, inputs
+     - East edge, outputs
      - Pins
-   * - ``tag_out_valid``, ``tag_out_source``, ``tag_out_time``
-     - ``tag_in_valid``, ``tag_in_source``, ``tag_in_time``
-     - 55
-   * - ``ring_out_valid``, ``ring_out_data``
-     - ``ring_in_valid``, ``ring_in_data``
-     - 9
-   * - ``scan_out[3:0]``
-     - ``scan_in[3:0]``
+     - Offsets (um)
+   * - ``scan_in[3]`` to ``scan_in[0]``
+     - ``scan_out[3]`` to ``scan_out[0]``
      - 4
+     - 200.34 to 207.90
+   * - ``ring_in_data[7]`` to ``ring_in_data[0]``
+     - ``ring_out_data[7]`` to ``ring_out_data[0]``
+     - 8
+     - 210.42 to 228.06
+   * - ``ring_in_valid``
+     - ``ring_out_valid``
+     - 1
+     - 230.58
+   * - ``tag_in_time[47]`` to ``tag_in_time[0]``
+     - ``tag_out_time[47]`` to ``tag_out_time[0]``
+     - 48
+     - 233.10 to 351.54
+   * - ``tag_in_source[5]`` to ``tag_in_source[0]``
+     - ``tag_out_source[5]`` to ``tag_out_source[0]``
+     - 6
+     - 354.06 to 366.66
+   * - ``tag_in_valid``
+     - ``tag_out_valid``
+     - 1
+     - 369.18
 
-Each copy is signed off alone with the port delays of Ports and Registers,
-section 1. They count from the mean clock arrival over the macro's
-registers, and every port has a minimum delay of 0. The port registers are
-clocked about 0.2 ns ahead of that mean at the slow corner (Specification,
-section 12.6). The hop between two copies runs from a
-port register of one copy to a port register of the next through one buffer
-on each side. Its setup path is short. Its hold margin is small, about
-0.07 ns at the fast corner before the hold time of the capturing flip-flop is
-credited, as derived in the specification, section 13.5. The chip must keep
-the difference between the clk_core arrivals at the pins of neighbouring
-copies well inside that margin. Two abutted copies are to be checked from the
-Liberty models and the LEF at the slow and fast corners in both modes
-(``make abutment``).
+The abutment check (``make abutment``) placed two copies of R10 from the LEF
+and found no gap between any of the 68 pin pairs.
 
-On the routed macro of run R10 the check is clean at both corners in both
-modes. The tag hop has a hold slack of 0.143 ns at the fast corner and a
-setup slack of 5.373 ns at the slow corner, and the scan hop 0.349 ns of
-hold at fast.
+At the ends of the row, the tag router drives the west tag pins of copy 0 and
+the chip's tag receiver takes the east tag pins of copy 3, both with the port
+timing of Ports and Registers, section 1. The ring master drives the west
+ring pins of copy 0 and receives the east ring pins of copy 3. The chip's
+scan source drives ``scan_in`` of copy 0 and observes ``scan_out`` of
+copy 3.
 
-The tag router drives the west pins of the west-most copy and must meet the
-same port timing. The east pins of the east-most copy drive the chip's tag
-receiver with the output timing of Ports and Registers, section 1.
+1.4 North pins
+--------------
+
+The clock, reset and scan-enable pins lie on Metal4 on the north edge, above
+the channel of the north SRAM row. Each is 0.2 um wide and reaches 1.0 um into
+the macro, and the chip routes to them from the north. Table 3 gives their
+offsets, counted eastwards from the west edge of the copy to the pin centre.
+
+.. list-table:: Table 3. North pins
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Pin
+     - Offset (um)
+     - Driven by the chip
+   * - ``scan_en``
+     - 737.76
+     - 0 in functional operation, 1 during shift, shared by the row
+   * - ``rst_core_n``
+     - 740.64
+     - core reset, active low (section 6)
+   * - ``clk_core``
+     - 743.52
+     - 8.70 ns, one tree for the row (section 2)
+   * - ``clk_ring``
+     - 746.40
+     - 40 ns, one tree for the row
+   * - ``rst_ring_n``
+     - 749.28
+     - ring reset, active low (section 6)
+
+The supply pins are described in section 4.
 
 
-2 Register ring chain
+2 Clocks
+========
+
+2.1 Clock pins and modes
+------------------------
+
+In functional mode ``clk_core`` runs at 8.70 ns and ``clk_ring`` at 40 ns,
+and the two are asynchronous. In shift mode both run at 50 ns (20 MHz) from
+one test clock. Each copy contains one clk_core tree and one clk_ring tree,
+rooted at its north pins. The two clock gates inside the copy are opened by
+``scan_en`` during shift.
+
+2.2 Latency
+-----------
+
+The Liberty models carry the latency of each tree as minimum and maximum
+clock-tree paths at the ``clk_core`` and ``clk_ring`` pins, measured from the
+pin without a driver. The port arcs of the models already contain this
+latency, so the chip's timing must not add it again with
+``set_clock_latency``. The clock check (``make clock-check``) measures the same
+trees on the extracted layout, with the pin driven by ``sg13g2_buf_4`` as in
+the SDC, and reports the late arrival with the 5% OCV derate. Table 4 gives
+both for clk_core and Table 5 for clk_ring, at the rising edge.
+
+.. list-table:: Table 4. clk_core latency inside one copy, run R10 (ns)
+   :header-rows: 1
+   :widths: 13 12 12 19 19 12 13
+
+   * - Corner
+     - Liberty min
+     - Liberty max
+     - Clock check, all clock pins
+     - Clock check, port registers
+     - Skew
+     - Run
+   * - slow
+     - 1.959
+     - 2.496
+     - 2.147 to 2.711
+     - 2.278 to 2.351
+     - 0.564
+     - R10
+   * - typical
+     - 1.248
+     - 1.616
+     - 1.363 to 1.749
+     - 1.451 to 1.501
+     - 0.386
+     - R10
+   * - fast
+     - 0.870
+     - 1.134
+     - 0.944 to 1.221
+     - 1.004 to 1.044
+     - 0.277
+     - R10
+
+.. list-table:: Table 5. clk_ring latency inside one copy, run R10 (ns)
+   :header-rows: 1
+   :widths: 16 18 18 34 14
+
+   * - Corner
+     - Liberty min
+     - Liberty max
+     - Clock check, all clock pins
+     - Run
+   * - slow
+     - 1.363
+     - 1.410
+     - 1.534 to 1.583
+     - R10
+   * - typical
+     - 0.873
+     - 0.904
+     - 0.976 to 1.008
+     - R10
+   * - fast
+     - 0.612
+     - 0.633
+     - 0.675 to 0.698
+     - R10
+
+The specification's limits for clk_core inside a copy are an insertion delay
+of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns, both read
+from the clock check. The insertion delay at slow misses its limit
+(section 9).
+
+2.3 Balancing the four copies
+-----------------------------
+
+The chip drives the four ``clk_core`` pins from one tree and balances them to
+one another. The copies are identical, so equal arrivals at the four pins
+also give equal arrivals at their port registers. The chip's tree sees each
+pin as a sink with the latency of Table 4 behind it. Chip registers that
+exchange data with the row (tag router, tag receiver, ring master) are
+balanced against the port registers of the copies rather than against their
+pins.
+
+The hop between neighbouring copies is short, and its hold slack is small
+(section 3.1). Any amount by which clk_core reaches an east copy later than
+its west neighbour comes out of that slack, together with the OCV of the
+chip's tree below the point where the two branches part. The difference must
+stay well below the hold slack of the tag hop at the fast corner. Where the
+chip cannot balance the pins closely, it lets the clock reach the east copies
+first, because the setup slack of the hop is far larger than its hold slack.
+The same rule holds for ``clk_ring`` and for the test clock in shift mode,
+with the ring and scan hops.
+
+
+3 Timing at the boundary
+========================
+
+3.1 Abutted hop
+---------------
+
+The hop runs from a port register of one copy through its output buffer and
+the abutted pins into the input buffer and port register of the next copy.
+The abutment check times two copies from the LEF and the Liberty models at
+the slow and fast corners in both modes. Both copies hang on one clock net,
+so they see the same arrival at their pins, and the capturing copy's share of
+the 5% OCV derate is taken off the slack. Table 6 gives the result in
+functional mode. In shift mode the hold slacks are the same, and the setup
+slacks grow with the 50 ns period.
+
+.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R10 (ns)
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Hop
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Run
+   * - tag
+     - 5.373
+     - 0.447
+     - 7.330
+     - 0.143
+     - R10
+   * - scan
+     - 6.643
+     - 0.954
+     - 7.711
+     - 0.349
+     - R10
+   * - ring
+     - 33.164
+     - 2.153
+     - 37.337
+     - 0.743
+     - R10
+
+The check covers two copies at equal clock arrival. Four copies, the chip's
+tree and the chip's OCV are not covered, and the chip's timing of the row
+must add them.
+
+3.2 Constraints by mode
+-----------------------
+
+The macro is constrained in two modes, each by one SDC file. Table 7 gives
+what each file sets and what it holds constant. Both files set a setup
+uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns, a derate of 0.95 early
+and 1.05 late on cell and net delays, a fanout limit of 8 and a load of
+20 fF on the outputs. Port delays, drivers and loads are those of Ports and
+Registers, section 1. In shift mode the tag and ring ports keep their
+functional delays, because the neighbouring copies shift at the same time.
+
+.. list-table:: Table 7. Modes
+   :header-rows: 1
+   :widths: 10 20 20 25 25
+
+   * - Mode
+     - File
+     - Clocks
+     - Held constant
+     - Exceptions
+   * - func
+     - ``constraints/tsync_func.sdc``
+     - clk_core 8.70 ns and clk_ring 40 ns, asynchronous
+     - ``scan_en`` at 0, so the flip-flops take their functional data and
+       the clock gates follow their enables
+     - crossing from clk_ring to clk_core within 17.40 ns and back within
+       8.70 ns, without hold, and reset pins within 8.70 ns of their
+       synchronizers, without hold
+   * - shift
+     - ``constraints/tsync_shift.sdc``
+     - both 50 ns from one source, related
+     - ``scan_en`` at 1, so the flip-flops take their scan inputs, the clock
+       gates are open and the synchronized resets are inactive
+     - reset pins within 8.70 ns of their synchronizers, without hold
+
+Port delays count from the clock arrival at the register nearest the mean
+arrival over all registers of the macro. A procedure that the sign-off
+command supplies to the SDC (``at_mean_arrival``) picks that register, so both
+files read only where that command is installed. The reasons for the
+exceptions are written in the files.
+
+The chip times the row with the Liberty models, which already contain the
+exceptions. Its own SDC holds ``scan_en`` at 0 in functional mode and at 1
+in shift mode, as above.
+
+
+4 Power
+=======
+
+4.1 Supply pins
+---------------
+
+The VDD and VSS pins are the TopMetal1 straps of the macro's grid. They run
+north to south across the full height, 2.20 um wide at a pitch of 75.60 um
+for each net, with each VSS strap 37.80 um west of a VDD strap. Four shorter
+VSS shapes on TopMetal1 belong to the pin as well. The macro has no ring and
+no shape on TopMetal2. Table 8 gives the positions in the LEF of R10,
+counted eastwards from the west edge to the centre of each strap.
+
+.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R10
+   :header-rows: 1
+   :widths: 10 10 36 14 30
+
+   * - Net
+     - Shapes
+     - Centres (um)
+     - Width (um)
+     - North-south extent (um)
+   * - VDD
+     - 22
+     - 59.08 to 1,646.68 at 75.60
+     - 2.20
+     - 0 to 1,122.66
+   * - VSS
+     - 22
+     - 21.28 to 1,608.88 at 75.60
+     - 2.20
+     - 0 to 1,122.66
+   * - VSS
+     - 1
+     - 806.48
+     - 2.20
+     - 6.93 to 212.31
+   * - VSS
+     - 1
+     - 1,490.22
+     - 1.64
+     - 883.89 to 1,115.32
+   * - VSS
+     - 1
+     - 1,638.68
+     - 2.20
+     - 6.93 to 212.31
+   * - VSS
+     - 1
+     - 1,654.64
+     - 2.20
+     - 687.33 to 1,115.32
+
+4.2 Chip straps
+---------------
+
+The chip's TopMetal2 straps run east to west across the row and connect to
+the TopMetal1 pins through TopVia2 wherever they cross a pin of their own
+net. The four copies stand at one y, so one set of straps serves the row. A
+2.20 um pin holds one column of TopVia2 (0.90 um vias inside 0.50 um of
+TopMetal1 enclosure, rules TV2.a and TV2.c). The VSS shape of 1.64 um is too
+narrow for that enclosure.
+
+The IR analysis of the macro assumes the straps of Table 9, which
+``IR_STRAP_PITCH``, ``IR_STRAP_WIDTH`` and ``IR_STRAP_OFFSET`` in the Makefile
+set. ``make ir-sources`` writes the feed points where these straps cross the
+TopMetal1 pins.
+
+.. list-table:: Table 9. Chip straps assumed for the IR feed points
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Layer and direction
+     - TopMetal2, east to west across the row
+   * - Width
+     - 10 um
+   * - Pitch of each net
+     - 100 um
+   * - VDD strap centres above the south edge
+     - 25 um and every 100 um above, 11 straps up to 1,025 um
+   * - VSS strap centres
+     - 50 um above each VDD strap, 11 straps up to 1,075 um
+   * - Space between neighbouring straps
+     - 40 um
+   * - Feed points
+     - 242 on VDD, 252 on VSS
+
+Two of the 252 VSS feed points lie on the 1.64 um shape, where no TopVia2 can
+be placed. The drop without them has not been analysed. Straps at another
+offset or pitch give other feed points, and the drop has not been analysed
+for them either. The TopMetal1 pins also reach the north and south edges, but
+the analysis assumes no feed there.
+
+TopMetal2 lines must stay 5.0 um apart where at least one of them is wider
+than 5.0 um and they run side by side for more than 50.0 um (rule TM2.bR of
+the kit's SG13G2 layout rules, section 5.25). The assumed straps are 10 um
+wide and run the length of the row, so the rule applies between them, and
+their space of 40 um meets it. It applies equally to any other TopMetal2
+line that the chip lays beside them, rings included. The macro adds no
+TopMetal2 (section 8), so the chip's DRC decides TM2.bR over the row.
+
+4.3 IR-drop budget
+------------------
+
+The specification's limit of 3% per rail covers the whole static drop from
+the chip's supply to the cells. The chip's drop up to the feed points and the
+macro's drop from them add, so the limit is shared. These notes give the
+macro 0.5% per rail, about twice its drop in R10, to leave room for the
+repairs that are still open and for the estimate in its power. The chip keeps
+2.5% per rail from its supply pins to the feed points, including the TopMetal2
+straps and the TopVia2 at the crossings. Table 10 gives the shares at
+1.20 V against the drop of R10. The macro's own sign-off still judges its
+drop against the full 3%, so the shares of Table 10 are the ones the chip
+plans with.
+
+.. list-table:: Table 10. IR-drop budget per rail, measured in run R10
+   :header-rows: 1
+   :widths: 12 18 34 28 8
+
+   * - Level
+     - Share
+     - Covers
+     - Drop
+     - Run
+   * - Macro
+     - 0.5% (6 mV)
+     - feed points to the cells
+     - VDD 0.22% (2.62 mV), VSS 0.25% (2.98 mV), at 37.1 mW
+     - R10
+   * - Chip
+     - 2.5% (30 mV)
+     - supply pins to the feed points
+     - not analysed
+     - n/a
+   * - Total
+     - 3% (36 mV)
+     -
+     -
+     -
+
+The sign-off command analysed the macro's drop statically, with ideal
+supplies at the feed points of Table 9. The power of 37.1 mW is that of the
+testbench workload in functional mode at the typical corner. Its activity
+comes from a run without cell delays, which leaves out glitch power, so the
+power and the drop are estimates. At 1.20 V the power comes to about 31 mA per
+copy and 124 mA for the row.
+
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+Each copy has four scan chains that enter on ``scan_in[3:0]`` on the west
+edge and leave on ``scan_out[3:0]`` on the east edge. Abutment continues chain
+i of one copy into chain i of the next, so the row has four chains of four
+segments each. ``scan_en`` is shared by the row, and shift runs at 20 MHz with
+``scan_en`` high. Each chain starts and ends on a clk_core flip-flop of the
+port branch of the tree, so the hop between copies stays within one clock. A
+lockup latch sits inside the copy wherever a chain passes between clk_core
+and clk_ring flip-flops. Table 11 gives the chain lengths.
+
+.. list-table:: Table 11. Scan chains, run R10
+   :header-rows: 1
+   :widths: 12 22 22 26 18
+
+   * - Chain
+     - Flip-flops per copy
+     - Lockup latches per copy
+     - Flip-flops in the row of four
+     - Run
+   * - 0
+     - 764
+     - 2
+     - 3,056
+     - R10
+   * - 1
+     - 765
+     - 0
+     - 3,060
+     - R10
+   * - 2
+     - 765
+     - 2
+     - 3,060
+     - R10
+   * - 3
+     - 765
+     - 2
+     - 3,060
+     - R10
+
+The lengths come from the placement stage of R10, where the chains are
+stitched. The longest chain sets the load of the row at 3,060 shift cycles
+(153 us at 50 ns).
+
+5.2 Reset synchronizers in a pattern
+------------------------------------
+
+The flip-flops of both reset synchronizers are on the chains. The
+synchronized reset is forced inactive while ``scan_en`` is 1, so shifting
+cannot reset the design. During capture, however, ``scan_en`` is 0 and the
+synchronized reset follows the second flip-flop of its synchronizer. Each
+scan pattern must therefore load 1 into both flip-flops of each reset
+synchronizer, with ``rst_core_n`` and ``rst_ring_n`` held high through load,
+capture and unload. Table 12 lists the four flip-flops by their names in the
+netlist.
+
+.. list-table:: Table 12. Reset synchronizer flip-flops
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Instance
+     - Clock
+     - Value loaded
+   * - ``u_core_reset/first_stage$_DFF_PN0_``
+     - clk_core
+     - 1
+   * - ``u_core_reset/second_stage$_DFF_PN0_``
+     - clk_core
+     - 1
+   * - ``u_ring_reset/first_stage$_DFF_PN0_``
+     - clk_ring
+     - 1
+   * - ``u_ring_reset/second_stage$_DFF_PN0_``
+     - clk_ring
+     - 1
+
+A 0 in a second flip-flop would reset the registers of its clock as soon as
+``scan_en`` falls. A 0 in a first flip-flop would move into the second at the
+capture edge and reset them before unload. In either case the captured state
+is lost. The synchronizer that carries the core reset into the ring node
+(``u_ring/u_core_reset_sync``) resets nothing and may take any value.
+
+A pattern is applied in three steps.
+
+#. Load. With both reset pins high and ``scan_en`` at 1, the pattern is
+   shifted in. It holds 1 in all four reset synchronizer flip-flops.
+#. Capture. ``scan_en`` falls to 0 and the capture clock pulses are applied.
+   The second flip-flops hold 1, and the first flip-flops capture 1 from
+   their high reset pins, so both synchronized resets stay inactive.
+#. Unload. ``scan_en`` rises to 1 and the captured state is shifted out while
+   the next pattern is shifted in.
+
+The scan simulation (``make scan-sim``) last ran on the placed database of
+commit 779c2a2, before R10, with 757 flip-flops in each chain. It applied
+these three steps to three random patterns with all four synchronizer
+flip-flops loaded with 1, and all unloaded bits matched the prediction with
+no flip-flop reset. With 0 loaded into either flip-flop of the core reset
+synchronizer, the capture cleared all 537 clk_core flip-flops that the
+synchronized reset reaches. It has not been run on the chains of R10.
+
+
+6 Resets and start-up
 =====================
 
-The ring master drives ``ring_in`` of the west-most copy, and ``ring_out`` of
-the east-most copy returns to the master. Each copy delays the ring by one
-clk_ring cycle, so a packet crosses the row in four cycles plus the chip's
-own wiring. A packet is addressed by its hop count. Table 2 gives the hop
-count of each copy and byte 0 as it returns to the master.
+6.1 Reset pins
+--------------
 
-.. list-table:: Table 2. Hop counts
+Each clock domain has its own active-low reset pin. The reset asserts
+asynchronously and is released through a two-flop reset synchronizer in its
+domain. The chip's reset nets therefore need no timing against the clocks,
+apart from the 8.70 ns from the pin to the synchronizers that the SDC bounds
+inside the macro. Both clocks must run during a reset. Table 13 gives the
+minimum lengths, which are derived in the specification, section 3.6.
+
+.. list-table:: Table 13. Resets
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Pin
+     - Minimum low
+     - Synchronizer
+     - Length set by
+   * - ``rst_core_n``
+     - 160 ns (four clk_ring cycles)
+     - ``u_core_reset`` on clk_core
+     - the ring node must see the core reset and withdraw its request
+   * - ``rst_ring_n``
+     - 80 ns (two clk_ring cycles)
+     - ``u_ring_reset`` on clk_ring
+     - the core must see the request fall and lower its acknowledge
+
+The ring node sees the synchronized core reset through a further two-flop
+synchronizer on clk_ring (``u_ring/u_core_reset_sync``).
+
+6.2 Order and start-up
+----------------------
+
+The resets may be asserted alone or together and released in either order.
+The four copies may share their reset pins or have their own. At power-up
+both resets are asserted with both clocks running. After the release of
+``rst_core_n`` the binner clears its banks in 512 clk_core cycles (4.5 us),
+then sets STATUS.ready, and the first window opens in the same cycle. A ring
+packet whose request point comes at the fourth clk_ring edge after the
+synchronized core reset goes high, or later, is performed, and an earlier one
+is answered 0x03 (Ports and Registers, section 7.2).
+
+Each copy is then started in this order.
+
+#. ID is read and checked against 0x54530100.
+#. TWIDDLE_ADDRESS is written with 1, and the 255 twiddle entries are written
+   to TWIDDLE_DATA in order.
+#. SOURCE, TRACK, ACQUIRE and LOOP are written where they differ from the
+   reset values. When both k values rise, TRACK goes before ACQUIRE so that
+   no write breaks the rule k_acq <= k_trk + 6. The macro is built with one
+   butterfly lane, so w_acq must be at least 15 and w_trk at least 12.
+#. OFFSET_LOW, OFFSET_HIGH and DRIFT are written if an estimate is known.
+#. CONTROL is written with enable = 1.
+
+The twiddle load takes 255 packets, about 163 us per copy. The twiddle table
+keeps its contents through any reset, so it is loaded only after power-up.
+All registers return to their reset values on a core reset, and the engine
+is disabled until CONTROL is written again. Every CONTROL write sets the
+enable bit from bit 0, so a restart of a running copy is written as
+0x00000003.
+
+After the engine is enabled, an acquisition takes 24,275 clk_core cycles
+(about 211 us) from the close of its 2^15-cycle window to the corrected
+offset, and each tracking correlation 2,403 cycles (about 21 us) after its
+2^12-cycle window, at the reset values.
+
+6.3 Reset of one copy in the row
+--------------------------------
+
+A core reset of one copy stops the tag bus at that copy, so the copies east
+of it see no tags until it is out of reset. Their current windows count
+fewer tags and can give invalid results. Where that matters, those copies are
+restarted (CONTROL.restart) after the reset. A ring reset of one copy leaves
+its core and the tag bus running, and only the ring packets passing it at
+the time are lost.
+
+
+7 Register ring chain
+=====================
+
+The ring master drives ``ring_in`` of copy 0, and ``ring_out`` of copy 3
+returns to the master. Each copy delays the ring by one clk_ring cycle, so a
+packet crosses the row in four cycles plus the chip's own wiring. A packet is
+addressed by its hop count. Table 14 gives the hop count of each copy and
+byte 0 as it returns to the master.
+
+.. list-table:: Table 14. Hop counts
    :header-rows: 1
    :widths: 40 30 30
 
@@ -100,146 +738,105 @@ one another at that spacing. A returned status of 0x00 means that no copy
 acted, which points to a hop count of 4 or more. Status codes and packet
 formats are given in Ports and Registers, section 3.
 
-A ring reset of any copy cuts every packet that is passing it at the time,
+A ring reset of any copy cuts the packets that are passing it at the time,
 including replies from copies west of it on their way to the master. A packet
 that does not return whole has an unknown outcome. Before a write is sent
 again, the register is read back.
 
 
-3 Clocking
-==========
+8 Keep-outs, layers and fill
+============================
 
-``clk_core`` (8.70 ns) and ``clk_ring`` (40 ns) enter on Metal4 on the north
-edge. They are asynchronous to each other. Inside the macro the clk_core
-insertion delay is at most 2.7 ns at the slow corner and the skew at most
-0.6 ns, because the chip balances four copies from one tree. The Liberty
-models carry the clock latency of each copy. Since the copies are identical,
-balancing the clock pins of the four copies also balances their port
-registers.
+Table 15 gives what the macro occupies on each layer over its outline and
+what it leaves to the chip.
 
-The hop of section 1 depends on the clk_core arrivals of neighbouring copies
-being close. Any difference that the chip leaves between them comes out of
-the hold margin of the hop.
+.. list-table:: Table 15. Layers over the macro
+   :header-rows: 1
+   :widths: 20 50 30
 
-In shift mode both clocks run at 50 ns (20 MHz) and are driven from the same
-test clock.
+   * - Layer
+     - Over the macro
+     - Checked
+   * - Metal1 to Metal5
+     - signals and grid of the macro, obstructed in the LEF over the whole
+       outline
+     - LEF of R10
+   * - TopMetal1
+     - supply pins of the macro, obstructed elsewhere over the outline
+     - LEF of R10
+   * - TopMetal2
+     - free for the chip, no shape of the macro
+     - ``make topmetal2`` on the GDS and database of R10
 
-The Liberty models of a routed macro have not been written yet, so the
-latencies they carry are not given here.
+The copies abut with no gap and need no halo between them. The macro keeps
+its standard cells 7.68 um inside its east and west edges and 7.56 um inside
+its north and south edges, and the SRAM keep-outs lie inside the outline. The
+chip therefore needs no placement halo for the macro's sake, and its router
+keeps its own spacing to the outline through the LEF obstructions.
 
+Routing of the macro does come close to its edges. In the layout of R10,
+Metal2 comes within 0.38 um of the west edge and 0.86 um of the east edge,
+Metal4 within 0.86 um and Metal5 within 1.30 um of the west edge, and the
+Metal3 pins with their wires touch both edges. At each of the three seams of
+the row these shapes of two copies face one another with no obstruction
+between them. No DRC of abutted copies has been run, so the chip's DRC of the
+row must cover the seams.
 
-4 Power
-=======
-
-The VDD and VSS pins of the macro are TopMetal1 straps that run across its
-full height, north to south. The chip's TopMetal2 straps run east to west
-across them and connect to them where they cross. The macro has no power
-ring and no shape on TopMetal2, so the chip may route TopMetal2 freely over
-it. Where two chip TopMetal2 lines run side by side for more than 50 um and
-one of them is wider than 5 um, the kit's rule TM2.bR requires 5 um between
-them, in power straps too.
-
-The IR analysis of the macro assumes one TopMetal2 strap pair (VDD and VSS)
-every 100 um over the macro, with the feed points at the crossings with the
-TopMetal1 pins. The chip must provide at least that strap density for the
-result to hold. The limit of 3% per rail covers the drop inside the macro
-from the feed points. The chip's own drop up to the feed points adds to it,
-so the chip's IR budget must leave the macro its 3%.
-
-The analysis takes the TopMetal2 straps as 10 um wide. A VDD strap is
-centred 25 um above the south edge of the macro and every 100 um above that,
-and a VSS strap lies 50 um above each VDD strap. Neighbouring straps are then
-40 um apart, so TM2.bR holds between them. ``make ir-sources`` writes the
-feed points from these straps and the TopMetal1 pins.
-
-The TopMetal1 straps are 2.20 um wide at a pitch of 75.60 um.
-
-The static IR drop has not been analysed yet, because it needs the routed
-macro and its workload power.
+The macro holds no metal fill, and the DRC of R10 did not check density. It
+checked the seven SRAMs as black boxes. TopMetal1 covers about 6% of the
+outline and TopMetal2 none. The kit's minimum global densities (35% on
+Metal1 to Metal5, 25% on TopMetal1 and TopMetal2) are therefore judged on the
+chip, whose fill must cover the macro or whose totals must meet them without
+it.
 
 
-5 Scan
-======
+9 Open items
+============
 
-Each copy has four scan chains that enter on ``scan_in[3:0]`` on the west
-edge and leave on ``scan_out[3:0]`` on the east edge. Because the pins abut,
-chain i of each copy continues into chain i of the next. The chip drives
-``scan_in`` of the west-most copy and observes ``scan_out`` of the east-most
-copy, which gives four chains through the row. Every chain starts and ends on
-a clk_core register, so the hop between copies stays within one clock.
-``scan_en`` enters on the north edge and is shared by all copies. Shift runs
-at 20 MHz with ``scan_en`` high.
+R10 is not signed off. Its last sign-off run ended SIGNOFF OPEN, and each
+miss stands in ``signoff/pending`` with its figure. Table 16 lists them with
+their effect on integration. The outline, the pins and the supply pins are
+fixed at RTL freeze, so the repairs change none of them. They can change the
+Liberty models, the latency of Tables 4 and 5 and the hop slack of Table 6,
+which are renewed from the final run.
 
-Each of the four chains holds 757 flops (placed database of commit 4f421e1).
+.. list-table:: Table 16. Open items of run R10
+   :header-rows: 1
+   :widths: 26 30 44
 
-Each clock domain is reset through a two-flop reset synchronizer
-(``u_core_reset`` for clk_core and ``u_ring_reset`` for clk_ring), whose
-flip-flops are on the chains. The synchronized reset is forced inactive while
-``scan_en`` is 1, so shifting cannot reset the design. During capture,
-however, ``scan_en`` is 0 and the synchronized reset follows the second flop
-of its synchronizer. Every scan pattern must therefore load 1 into both flops
-of each reset synchronizer, with ``rst_core_n`` and ``rst_ring_n`` held high.
-A 0 in the second flop would reset the clk_core or clk_ring registers as soon
-as ``scan_en`` falls. A 0 in the first flop would move into the second at the
-capture edge and reset them before unload. In either case the captured state
-is lost.
-
-A pattern is applied in three steps.
-
-#. Load. With both reset pins high and ``scan_en`` at 1, the pattern is
-   shifted in. It holds 1 in all four reset synchronizer flops.
-#. Capture. ``scan_en`` falls to 0 and the capture clock pulses are applied.
-   The second synchronizer flops hold 1, and the first flops capture 1 from
-   their high reset pins, so both synchronized resets stay inactive.
-#. Unload. ``scan_en`` rises to 1 and the captured state is shifted out while
-   the next pattern is shifted in.
-
-The scan simulation (``make scan-sim``, on the placed database of commit
-779c2a2) runs these three steps with three random patterns. With all four
-reset synchronizer flops loaded with 1, every unloaded bit matched the
-prediction and no flop saw its reset. With 0 loaded into the second flop of
-the core reset synchronizer, the capture cleared all 537 clk_core flops that
-the synchronized reset reaches.
-
-
-6 Reset sequencing and start-up
-===============================
-
-At power-up both resets are asserted with both clocks running,
-``rst_core_n`` for at least 160 ns and ``rst_ring_n`` for at least 80 ns.
-They may be released in either order. After the release of ``rst_core_n`` the
-binner clears its banks in 512 clk_core cycles (4.5 us) and then sets
-STATUS.ready, and the first window opens in the same cycle. A ring access
-reaches the registers once the ring node has seen the core out of reset, a
-few clk_ring cycles after the release (Ports and Registers, section 7.2). An
-earlier access is answered 0x03.
-
-Each copy is then started in this order.
-
-#. ID is read and checked against 0x54530100.
-#. TWIDDLE_ADDRESS is written with 1, and the 255 twiddle entries are written
-   to TWIDDLE_DATA in order.
-#. SOURCE, TRACK, ACQUIRE and LOOP are written where they differ from the
-   reset values. When both k values rise, TRACK goes before ACQUIRE so that
-   no write breaks the rule k_acq <= k_trk + 6. The macro is built with one
-   butterfly lane, so w_acq must be at least 15 and w_trk at least 12.
-#. OFFSET_LOW, OFFSET_HIGH and DRIFT are written if an estimate is known.
-#. CONTROL is written with enable = 1.
-
-The twiddle load takes 255 packets, about 163 us per copy. The twiddle table
-keeps its contents through any reset, so it is loaded only after power-up.
-All registers return to their reset values on a core reset, and the engine is
-disabled until CONTROL is written again. Every CONTROL write sets the enable
-bit from bit 0, so a restart of a running copy is written as 0x00000003.
-
-After the engine is enabled, an acquisition takes 24,275 clk_core cycles
-(about 211 us) from the close of its 2^15-cycle window to the corrected
-offset, and each tracking correlation 2,403 cycles (about 21 us) after its
-2^12-cycle window, at the reset values.
-
-A core reset of one copy stops the tag bus at that copy, so the copies east
-of it see no tags until it is out of reset. Their current windows count fewer
-tags and can give invalid results. Where that matters, those copies are
-restarted (CONTROL.restart) after the reset. A ring reset of one copy leaves
-its core and the tag bus running, and only the packets passing it at the time
-are lost.
+   * - Item
+     - Figure in R10
+     - Effect on integration
+   * - ``tsync:slack:setup/func/slow_1p08V_125C``
+     - -1.130 ns on 35 of 6,535 endpoints, TNS -9.732 ns
+     - Internal paths, the worst from ``u_regs/valid_shift[1]`` to
+       ``u_fft/u_peak/peak_valid``. The models hold no internal path, so the
+       chip's timing of the row does not show this miss. Until it is
+       repaired, the macro is not shown to run at 8.70 ns at the slow corner.
+   * - ``tsync:slack:hold/func/fast_1p32V_m40C``
+     - -0.022 ns on 2 endpoints
+     - Internal, at SRAM input pins (``u_binner/write_data[1]`` into binner
+       bank 0). Not visible in the models. The macro is not shown to hold
+       at the fast corner until it is repaired.
+   * - ``tsync:slack:hold/shift/fast_1p32V_m40C``
+     - -0.022 ns on 2 endpoints
+     - The same SRAM pins in shift mode. No scan chain endpoint is among
+       them.
+   * - ``tsync:electrical:slew/*``
+     - 8 pins over at slow, worst 2.971 ns against 2.507 ns
+     - Internal nets, the worst into the loader copies of the FFT crossbar,
+       no port pin. No effect at the boundary.
+   * - ``tsync:electrical:capacitance/*``
+     - 5 pins over at slow, worst 455.6 fF against 300 fF
+     - Internal nets, the worst ``u_binner/load_address[2]``, no port pin.
+       No effect at the boundary.
+   * - ``tsync:electrical:fanout/*``
+     - 3 pins over the limit of 8, worst two clock buffers with 16 sinks
+     - Inside the clk_core tree, on the FFT clock gate's branch in the tag
+       band. Its repair changes the tree and can move the latency of
+       Table 4.
+   * - ``clock_insertion``
+     - clk_core insertion delay at slow 2.711 ns against 2.7 ns
+     - The chip's tree sees 11 ps more latency behind each ``clk_core`` pin
+       than the specification allows. The chip times with the latency of
+       the models (Table 4), which the repair will renew.

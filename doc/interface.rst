@@ -18,8 +18,8 @@ two lanes and the derivation of the limits are given in the specification.
 =======================
 
 The ports are listed in the specification, section 2. Table 1 gives their
-timing. Delays count from the mean clock arrival at the port registers of the
-macro.
+timing. Delays count from the mean clock arrival at the registers of the
+port's clock in the macro.
 
 .. list-table:: Table 1. Port timing
    :header-rows: 1

@@ -1690,8 +1690,8 @@ row. The supply pins are the TopMetal1 straps of section 12.5.
 
 The pin order, with the offset and layer of every pin, is delivered as the
 document choshi-TSYNC Pin Order and its table ``views/pin_order.csv``, written
-from the floorplan by ``make pin-order``. The 68 pairs lie from 199.50 um to
-368.34 um above the south edge at a pitch of 2.52 um.
+from the floorplan by ``make pin-order``. The 68 pairs lie from 200.34 um to
+369.18 um above the south edge at a pitch of 2.52 um.
 
 12.5 Power grid
 ---------------
@@ -1705,9 +1705,10 @@ macro has no ring and no shape on TopMetal2, which belongs to the chip.
 
 IR drop is judged with feed points where the chip's TopMetal2 straps cross
 the TopMetal1 pins, at the strap pitch given in Integration Notes, section 4.
-The limit of 3% per rail applies to the drop inside the macro from those feed
-points. The chip's drop up to the feed points adds to it and belongs to the
-share of the chip.
+The limit of 3% per rail covers the drop of the chip and the macro
+together, because their drops add. Integration Notes, section 4, shares it
+out between the two levels, and the macro's own drop from the feed points
+is judged against the macro's share.
 
 The Metal1 rails are 0.44 um wide. The TopMetal1 straps are 2.20 um wide at
 a pitch of 75.60 um. Over the FFT and binner banks the Metal5 straps are
@@ -1804,7 +1805,8 @@ the paths below 0.54 ns of slack; a routed figure is not taken yet.
 ------------------------------
 
 Table 26 gives the port budgets. Port delays count from the mean clock
-arrival at the port registers, and every port has a minimum delay of 0.
+arrival at the registers of the port's clock, and every port has a minimum
+delay of 0.
 
 .. list-table:: Table 26. Port budgets
    :header-rows: 1
