@@ -36,6 +36,11 @@ for {set y $offset} {$y + $width / 2.0 <= $height} {set y [expr {$y + $pitch}]} 
 # Crossings with the TopMetal1 pins
 # ------------------------------------------------------------------
 
+# A crossing feeds the macro only where the pin takes a TopVia2 with its
+# enclosure, 0.9 um and 0.5 um on each side in the technology LEF. A
+# narrower pin piece at the edge of the grid gets no feed point.
+set via_width [expr {round((0.9 + 2 * 0.5) * $dbu)}]
+
 set points {}
 foreach net {VDD VSS} {
     if {![dict exists $straps $net]} {
@@ -49,6 +54,7 @@ foreach net {VDD VSS} {
             foreach box [$bpin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] <= [$box getDX]} continue
                 incr pins
+                if {[$box getDX] < $via_width} continue
                 set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
                 foreach y [dict get $straps $net] {
                     if {$y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
