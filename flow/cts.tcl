@@ -260,6 +260,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 detailed_placement -max_displacement $::displacement
+improve_placement
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -287,7 +288,12 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 
+# Legalizing the repairs in the full tag band moved 977 small cells by
+# over 50 um, up to 268 um, and setup read -4.3 ns on the placement
+# estimate. Improving the placement afterwards took 8% off the wire
+# length and brought setup back to +0.34 ns.
 detailed_placement -max_displacement $::displacement
+improve_placement
 optimize_mirroring
 check_placement -verbose
 

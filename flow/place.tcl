@@ -213,6 +213,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose
 
 detailed_placement
+improve_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -50,15 +50,20 @@ write_slack_rows $report
 
 # Slew, load, setup and hold misses on the routed lengths are repaired
 # here, and only the nets that change are routed again.
+# With the incremental route started ahead of the repairs, one pass of
+# repair_design ran for over 15 minutes, so the repairs come first and
+# the resizer keeps their nets' routes itself.
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-global_route -start_incremental
 repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 
-# A wider search than the default 240 um, as in the tree stage
+# A wider search than the default 240 um, as in the tree stage, and the
+# wire length that legalization costs won back
+global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
+improve_placement
 set rerouted [route_globally -end_incremental -allow_congestion \
     -congestion_report_file [build_path 6_route_congestion.rpt]]
 if {$rerouted >= 0} { set overflow $rerouted }

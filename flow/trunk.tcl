@@ -151,17 +151,18 @@ proc sink_groups {net} {
 # The builder clusters the sinks of large nets only. Smaller branches
 # came out as deep trees without leaf buffers, 0.2 ns later than the
 # others and with 16 sinks on one buffer, so their sinks are split here
-# into groups of at most CTS_CLUSTER_SIZE, each behind a leaf buffer,
-# by halving the longer side at the median.
+# into groups of at most CTS_CLUSTER_SIZE within CTS_CLUSTER_DIAMETER,
+# each behind a leaf buffer, by halving the longer side at the median.
 proc leaf_groups {iterms} {
-    if {[llength $iterms] <= $::env(CTS_CLUSTER_SIZE)} {
-        return [list $iterms]
-    }
     set points [lmap iterm $iterms { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $::env(CTS_CLUSTER_SIZE)
+        && max($width, $height) <= $::env(CTS_CLUSTER_DIAMETER) * $::dbu} {
+        return [list $iterms]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
     set half [expr {[llength $sorted] / 2}]
     return [concat \
@@ -209,7 +210,7 @@ proc grow_branches {prefix driver_net start_x start_y} {
                 $iterm connect $tap_net
                 dict set ::branch_of [[$iterm getInst] getName] $name
             }
-            if {[llength $iterms] < $::env(CTS_LEAF_BELOW) && [llength $iterms] > $::env(CTS_CLUSTER_SIZE)} {
+            if {[llength $iterms] < $::env(CTS_LEAF_BELOW) && [llength $iterms] > 1} {
                 puts "branch $name: [add_leaves $name $tap_net $iterms] leaf buffers"
             }
             lappend ::tree_nets [$tap_net getName]
@@ -235,6 +236,22 @@ proc grow_branches {prefix driver_net start_x start_y} {
             grow_branches $name [[$first findITerm GCLK] getNet] $gate_x $gate_y
         }
     }
+}
+
+# Each clock gate moves to the middle of its largest group of sinks. The
+# placer had put the FFT gate in the tag band, by its enable, and the
+# gated lane branch then climbed the middle channel, 0.47 ns later than
+# with the gate in the lane band, which every other branch was padded to.
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set largest {}
+    dict for {branch iterms} [sink_groups [[$inst findITerm GCLK] getNet]] {
+        if {[llength $iterms] > [llength $largest]} { set largest $iterms }
+    }
+    lassign [centroid $largest] x y
+    puts [format "clock gate %s moved from %s to %.0f %.0f" [$inst getName] [$inst getLocation] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $inst setLocation $x $y
 }
 
 foreach clock {clk_core clk_ring} {
