@@ -84,52 +84,60 @@ proc timing_met {} {
         && [design_rule_misses] == 0}]
 }
 
-# The router cannot read back some wires that it wrote itself, such as
-# short non-orthogonal pieces at pins (DRT-1010). The nets it names lose
-# their wires and it starts again.
 proc route_details {} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        utl::redirectStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc [build_path 6_eco_drc.rpt] \
-                -output_maze [build_path 6_eco_maze.log] \
-                -drc_report_iter_step 5 \
-                -droute_end_iter $::env(ROUTE_END_ITERATION) \
-                -verbose 1
-        } problem]
-        set messages [utl::redirectStringEnd]
-        puts $messages
-        if {!$failed} return
-        set names [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $messages]
-        if {![llength $names]} {
-            error $problem
-        }
-        foreach {line name} $names {
-            set wire [[[ord::get_db_block] findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+    detailed_route \
+        -output_drc [build_path 6_eco_drc.rpt] \
+        -output_maze [build_path 6_eco_maze.log] \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+}
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+
+# Extraction rewrites each net's wire in place as one ordered tree and
+# drops the router's patches. The router misreads a jog just ahead of an
+# extended point on a pin edge in that form as a diagonal (DRT-1010),
+# which hits about 1,950 nets at the SRAM and port pins. Each routed
+# wire is therefore kept as the net's global wire during extraction and
+# put back afterwards.
+proc extract_routed {name} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            [odb::dbWire_create $net 1] append $wire
         }
     }
-    error "detailed route failed after $attempt attempts: $problem"
+    read_extracted_parasitics $name
+    foreach net [$block getNets] {
+        set copy [$net getGlobalWire]
+        if {$copy eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append $copy
+        odb::dbWire_destroy $copy
+    }
 }
 
 # ------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------
 
-# The database is written ahead of each extraction, which drops the
-# router's patches.
 set report [open [build_path 6_eco.rpt] w]
 write_db [build_path 6_eco.odb]
-read_extracted_parasitics 6_eco_in
+extract_routed 6_eco_in
 write_round $report "routed, extracted"
 
 set antenna_nets [check_antennas]
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_nets)} {incr round} {
     set before [net_signatures]
 
+    # The repairs would time the nets that they change without any wire
+    # (EST-0027), and so gave a buf_1 400 um of load. Those nets are
+    # estimated from placement, and every other net keeps its extraction.
+    est::set_parasitics_src placement
     global_route -start_incremental
     set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
@@ -159,7 +167,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
 
     # New and rerouted nets may break an antenna rule, and one left from
     # the routing stage gets its diode here.
-    for {set pass 0} {$antenna_nets && $pass < $::env(ROUTE_ANTENNA_ROUNDS)} {incr pass} {
+    for {set pass 0} {$antenna_nets && $pass < $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) -allow_congestion
         check_placement -verbose
         global_connect
@@ -168,7 +176,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     }
 
     write_db [build_path 6_eco.odb]
-    read_extracted_parasitics 6_eco_in
+    extract_routed 6_eco_in
     write_round $report "after round $round, extracted"
     if {[llength $changed] == 0} {
         break

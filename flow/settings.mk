@@ -199,16 +199,17 @@ export ROUTE_END_ITERATION      = 64
 # Repair on the extracted routed macro
 # ------------------------------------------------------------------
 
-# Rounds of repair and incremental routing, and the margins that the
-# repairs aim for on the extracted wires. No round runs for now: in R10
-# the detailed router stopped (DRT-1010) on the non-orthogonal jumper
-# wires that antenna repair had left on two nets, so the stage only
-# extracts and reports.
-export ECO_ROUNDS        = 0
-export ECO_SLEW_MARGIN   = 20
-export ECO_CAP_MARGIN    = 20
-export ECO_SETUP_MARGIN  = 0.05
-export ECO_HOLD_MARGIN   = 0.05
+# Rounds of repair and incremental routing, the margins that the
+# repairs aim for on the extracted wires, and the passes of diodes and
+# routing after each round. One round on R10 (with its SDC, before the
+# 1.0 ns transition limit) took setup at slow from -1.130 to +0.085 ns
+# and needed three such passes. A round runs only while a miss is left.
+export ECO_ROUNDS         = 2
+export ECO_SLEW_MARGIN    = 20
+export ECO_CAP_MARGIN     = 20
+export ECO_SETUP_MARGIN   = 0.05
+export ECO_HOLD_MARGIN    = 0.05
+export ECO_ANTENNA_ROUNDS = 4
 
 # ------------------------------------------------------------------
 # Fill
