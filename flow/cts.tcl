@@ -260,7 +260,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 detailed_placement -max_displacement $::displacement
-improve_placement
+improve_placement_around_clocks
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -293,7 +293,7 @@ repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 # estimate. Improving the placement afterwards took 8% off the wire
 # length and brought setup back to +0.34 ns.
 detailed_placement -max_displacement $::displacement
-improve_placement
+improve_placement_around_clocks
 optimize_mirroring
 check_placement -verbose
 

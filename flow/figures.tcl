@@ -184,3 +184,29 @@ proc read_extracted_parasitics {name} {
         read_spef -corner $corner [build_path ${name}_$corner.spef]
     }
 }
+
+# Placement improvement after a repair's legalization, with the clock
+# network held where the tree and its balance put it. Left free, the
+# clock buffers moved with their loads and the skew at slow rose from
+# 0.395 to 0.892 ns.
+proc improve_placement_around_clocks {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set clock [expr {[string match clk* [$inst getName]] || [[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    improve_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "placement improved around [llength $held] clock drivers"
+}

@@ -63,7 +63,7 @@ repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 # wire length that legalization costs won back
 global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
-improve_placement
+improve_placement_around_clocks
 set rerouted [route_globally -end_incremental -allow_congestion \
     -congestion_report_file [build_path 6_route_congestion.rpt]]
 if {$rerouted >= 0} { set overflow $rerouted }

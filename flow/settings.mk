@@ -160,7 +160,7 @@ export CTS_PORT_SPREAD     = 0.07
 export CTS_PORT_BUFFER_GAP = 0.15
 export CTS_PORT_DELAY_CELL = sg13g2_buf_1
 export CTS_PORT_SIZES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_PORT_ROUNDS     = 4
+export CTS_PORT_ROUNDS     = 8
 
 # The tree stage repairs once on placement estimates and once on a
 # global route. Hold is repaired at slow and fast together, with room
