@@ -396,9 +396,9 @@ each reset synchronizer, because a 0 in either flop asserts the synchronized
 reset at or just after the capture edge. Integration Notes, section 5, gives
 the full sequence.
 
-The four chains hold 757 flops each (3,028 in all), with two lockup latches
-in each of three chains, as the floorplan check of the placed database
-(``make check``, commit 4f421e1) reports.
+The four chains hold 764, 765, 765 and 765 flops (3,059 in all), with two
+lockup latches in each of three chains, as the scan report of the placed
+database of run R14 (``4_place_scan.rpt``) gives.
 
 
 4 Tag path and offset accumulator

@@ -133,6 +133,10 @@ write_round $report "routed, extracted"
 set antenna_nets [check_antennas]
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_nets)} {incr round} {
     set before [net_signatures]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
 
     # The repairs would time the nets that they change without any wire
     # (EST-0027), and so gave a buf_1 400 um of load. Those nets are
@@ -144,8 +148,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     repair_hold_between_clocks $::env(ECO_HOLD_MARGIN)
-    # A wider search than the default 240 um, as in the tree stage
+    # Only new and resized cells are legalized. With every cell free, the
+    # buffers of the first round on R15 pushed small cells of the full tag
+    # band up to 200 um away, and setup at slow went from +0.644 to -2.327
+    # ns. A wider search than the default 240 um, as in the tree stage.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement -max_displacement {1000 1000}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     set changed [changed_nets $before [net_signatures]]

@@ -126,12 +126,51 @@ router's markers.
      - n/a
      - n/a
 
+   * - R11b
+     - 2026-12-26
+     - one repair round on the routed R10, by hand with R10's SDC
+     - +0.085
+     - 0.000
+     - +0.176 (fast +0.050)
+     - n/a
+     - 0
+     - not recorded
+   * - R12
+     - 2026-12-26
+     - global route (stopped), slew limit and leaf buffers
+     - -0.466 (tree)
+     - -8.483 (tree)
+     - +0.058 (tree)
+     - 65
+     - n/a
+     - 497,987 (tree)
+   * - R13
+     - 2026-12-26
+     - global route (stopped), own wire values
+     - -4.341 (tree)
+     - -33.191 (tree)
+     - +0.089 (tree)
+     - 124
+     - n/a
+     - 506,996 (tree)
+   * - R14
+     - 2026-12-26
+     - clock tree (stopped), placement improved after legalization
+     - +0.871 (tree)
+     - 0.000 (tree)
+     - -0.055 (tree, fast -0.198)
+     - 318
+     - n/a
+     - 505,746 (tree)
+
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
-``r8_routed.rst`` and ``r9_r11_ports_and_sign_off.rst``. The sign-off
+``r8_routed.rst``, ``r9_r11_ports_and_sign_off.rst``,
+``r10_parasitic_correlation.rst`` and ``r11b_r15_closure.rst``. The sign-off
 command's figures of R10 are in ``signoff.csv``.
 Overflow of R5 is not given because the tree stage does not route. R9's
 figures are those at the end of the tree stage, with placement parasitics,
 and its overflow is the global route's before repair. R7 is
 R4 again with the SDC of commit 920a1c4 (R6 says why), and its floorplan
-check passed.
+check passed. From R12 on, the tree-stage figures are on the placement
+estimate at the end of the tree stage.

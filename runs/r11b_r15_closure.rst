@@ -1,0 +1,160 @@
+.. ------------------------------------------------------------------
+.. r11b_r15_closure.rst    repair stage, tree, placement and R15
+.. ------------------------------------------------------------------
+
+============================================================
+R11b to R15. Repair stage, outline, tree, placement and R15
+============================================================
+
+These runs start from the frozen RTL of commit 7f24c02 and the misses that
+the sign-off run of R10 left: setup at slow, hold at fast, slew,
+capacitance, clock fanout and the clock insertion delay. Each run below
+was judged at the tree stage or at global route, and stopped there when it
+showed a fault, except R11b, which repaired the routed R10.
+
+1. Outline and pin order
+========================
+
+The floorplan stage took the outline from the synthesized cell area, so a
+new netlist would have moved the die and every pin. It now takes the
+frozen outline (1,676.64 um x 1,122.66 um, settings ``FLOORPLAN_DIE_*``)
+and reports the starting utilization that results, 51.6%. It fails where a
+placed pin differs from ``views/pin_order.csv``. On a copy of the table
+with ``scan_out[2]`` moved by one pitch it failed as it should::
+
+    pin order: placed east 202.86 {scan_out[2]} Metal3 output
+    pin order: expected east 205.38 {scan_out[2]} Metal3 output
+    Error: floorplan.tcl, 302 2 pin rows differ from build/fp_test/pin_order_moved.csv
+
+2. R11b. Repair stage on the routed R10
+=======================================
+
+R11 had stopped in the detailed router on non-orthogonal pieces at SRAM and
+port pins (DRT-1010). ``6_route.odb`` holds none: each of its 34,440 wired
+nets decodes into orthogonal two-point paths. Extraction rewrites every
+wire in place as one ordered tree, and the router reads a jog just ahead of
+a pin-edge extension in that form as a diagonal. On the extracted R10 that
+rule finds 1,954 pieces on 1,951 nets, which covers every DRT-1010 line of
+R11 with its coordinates. The stage now keeps each routed wire as the net's
+global wire during extraction and puts it back afterwards. A second fault
+showed once routing worked: the repairs timed the nets that they changed
+without any wire (EST-0027), and a new ``buf_1`` was given 0.49 pF. Those
+nets are now estimated from placement.
+
+One round on R10's routed database, with R10's SDC and 4 threads, routed
+1,832 nets again in 19 minutes and needed three diode passes. Lines of
+``6_eco.rpt``::
+
+    after round 1, extracted
+    check  corner     wns ns       tns ns
+    setup  slow        0.085        0.000
+    hold   slow        0.176        0.000
+    setup  fast        3.880        0.000
+    hold   fast        0.050        0.000
+    slew misses                       0
+    capacitance misses                2
+    router markers                    0
+    antenna nets                      0
+
+Table 1 compares the extracted R10 before and after the round.
+
+.. list-table:: Table 1. R10 before and after one repair round (R11b)
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R11b
+   * - Setup at slow (ns)
+     - -1.130
+     - +0.085
+   * - Hold at fast (ns)
+     - -0.022
+     - +0.050
+   * - Slew misses (Liberty limits)
+     - 8
+     - 0
+   * - Capacitance misses
+     - 5
+     - 2
+   * - Router markers, antenna nets
+     - 0, 0
+     - 0, 0
+
+The two capacitance misses left are 0.32 pF and 0.31 pF against 0.30 pF.
+R11b ran by hand, not through ``make eco``, and neither the finish stage
+nor sign-off ran on its database. The stage now runs up to two rounds
+while a miss is left.
+
+3. R12. Slew limit and leaf buffers
+===================================
+
+Both SDCs now set a maximum transition of 1.0 ns on the design, and once
+extracted R10 had 1,554 pins over it. The tree builder clusters only nets
+of 200 sinks or more, so the smaller branches had come out as deep trees
+without leaf buffers (three buffers of the FFT gate's tag branch drove 16
+sinks each). The trunk script now gives those branches leaf buffers of at
+most eight sinks, a root that feeds more than eight branches a twin, and
+buffers every 200 um instead of 100. On the R10 placement the insertion
+delay at the tree stage fell from 2.533 ns to 2.275 ns at slow. R12 placed
+with +1.18 ns of setup, and its tree missed by 0.466 ns on the placement
+estimate. It was stopped at global route once the wire values of the
+correlation (``r10_parasitic_correlation.rst``) were ready.
+
+4. R13. Own wire values
+=======================
+
+R13 placed with the own wire values at +0.93 ns and reached -4.341 ns at
+the end of the tree stage. The worst path ran from
+``u_binner/increment_forward`` through ``inv_1`` and ``nor3_1`` cells with
+slews near 1 ns. ``_47999_`` stood beside its driver after placement, at
+(573.6, 249.5) um, and 225 um away after the tree stage. Legalizing the
+repairs in the full tag band had moved 977 small cells by over 50 um, up to
+268 um. ``improve_placement`` on the same database took 8% off the wire
+length and brought setup on the estimate to +0.34 ns in 37 s, so it now
+follows each repair's legalization.
+
+Two faults of the tree showed too. The placer had put the FFT clock gate in
+the tag band, at (638, 344) um, and its lane branch came 0.47 ns later than
+with the gate beside its sinks, which every other branch was padded to (a
+mean insertion of 2.65 ns). Clock gates now move to the middle of their
+largest sink group. The port registers are left to the placer and spread
+over 700 um of each edge, so leaves of eight sinks had slow edges (0.76 ns)
+and ran 0.3 ns late. Leaf groups now stay within the cluster diameter of
+60 um. With the incremental route started ahead of the repairs, one pass
+of ``repair_design`` in the routing stage ran for over 15 minutes, and R13
+was stopped there.
+
+5. R14. Placement improvement
+=============================
+
+R14 placed at +1.01 ns with 318 overflows on the placement's global route,
+and after the tree setup read +0.871 ns on the placement estimate. The tree
+itself was built with 0.395 ns of skew and 2.115 ns of insertion delay at
+slow. The improvement after the repairs then moved the clock buffers with
+their loads, and the skew rose to 0.892 ns, with hold at fast at -0.198
+ns. R14 was stopped, and the clock network is now held in place while the
+rest is improved. Table 2 gives the tree at slow on the placement estimate.
+
+.. list-table:: Table 2. Clock tree at slow, end of the tree stage (ns)
+   :header-rows: 1
+
+   * - Run
+     - Insertion
+     - Skew
+     - Port spread
+   * - R10
+     - 2.533
+     - 0.461
+     - 0.070
+   * - R13
+     - 3.001
+     - 0.583
+     - 0.325
+   * - R14, after the tree
+     - 2.115
+     - 0.395
+     - 0.144
+   * - R14, after the repairs
+     - 2.570
+     - 0.892
+     - 0.163
