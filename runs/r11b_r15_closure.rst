@@ -158,3 +158,85 @@ rest is improved. Table 2 gives the tree at slow on the placement estimate.
      - 2.570
      - 0.892
      - 0.163
+
+6. R15. Tree, route and repair
+==============================
+
+R15 takes R14's placement and builds the tree with the clock network held
+during the improvement. At the end of the tree stage setup read +0.962 ns
+and hold +0.233 ns at slow and +0.054 ns at fast on the placement estimate,
+with 1.79% of the cell area in hold buffers. The tree had 2.101 ns of
+insertion delay and 0.397 ns of skew at slow, and the port registers lay
+0.133 ns apart. The eight rounds of the port branch left that spread where
+it was. Three more forms of it were tried on R14's placement in scratch
+sessions (delay buffers of ``buf_2`` or ``buf_4`` at lower gaps, the
+target moved with each round, leaf buffers of ``buf_8`` and ``buf_16``),
+and none came under 0.109 ns. The port registers are left to the placer and
+the west ones stand from 8 um to 1,128 um east of the west edge, so each
+port branch spans most of the die.
+
+Global routing overflowed 28 times and the detailed router ended with 0
+markers and 0 antenna nets. Setup read +0.536 ns on the global route after
+repair and +0.644 ns once extracted, so the own wire values kept the global
+route on the safe side of extraction by 0.11 ns. Table 3 gives the repair
+stage on R15.
+
+.. list-table:: Table 3. Repair rounds on the extracted R15 (slow setup, fast hold, misses)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold at fast (ns)
+     - Slew misses
+     - Capacitance misses
+     - Nets routed again
+   * - routed, extracted
+     - +0.644
+     - +0.047
+     - 56
+     - 8
+     - n/a
+   * - round 1, every cell free
+     - -2.327
+     - +0.064
+     - 77
+     - 7
+     - 828
+   * - round 2, every cell free
+     - -1.404
+     - +0.068
+     - 54
+     - 4
+     - 393
+   * - round 1, unchanged cells locked
+     - +0.652
+     - +0.062
+     - 15
+     - 2
+     - 99
+   * - round 2, unchanged cells locked
+     - +0.652
+     - +0.063
+     - 14
+     - 2
+     - 12
+   * - one more round on that result, 40% margins
+     - -3.209
+     - +0.067
+     - 128
+     - 11
+     - 575
+
+With every cell free, the new buffers pushed small cells of the binner out
+by up to 200 um, as in R13, and the increment path from
+``u_binner/increment_forward`` fell to -1.404 ns. The stage now locks every
+cell that a round leaves unchanged, so that only new and resized cells are
+legalized. The misses left are long nets into SRAM pins and out of the
+twiddle table: ``u_fft/u_twiddle/u_macro/A_DOUT[12]`` drives 0.16 pF
+against 0.06 pF to its capture register 150 um south, and the buffer that a
+round gives it finds no site beside the pin. A further round with slew and
+load margins of 40% instead of 20%, run by hand on the repaired database,
+buffered 575 nets, and the new buffers stood so far from their loads that
+setup fell to -3.209 ns, so it was stopped after one round and the result of
+two locked rounds is kept. Reserving room beside the SRAM pins at placement
+is the fix that these misses point to, and it needs a new placement.

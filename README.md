@@ -85,30 +85,40 @@ writes it from the floorplan.
 ## Building and testing
 
 The test command is `make test`. It runs the model tests, the sign-off tool's
-function checks (lock, design, bench, mutants, coverage), the flow through
-placement with the floorplan check, and the early sign-off run on the placed
-database. `.ci/run` installs the Python packages and calls it.
+function checks (lock, design, bench, mutants, coverage), the bench again with
+checks on internal nets (`make internal-checks`), the flow through placement
+with the floorplan check, and the early sign-off run on the placed database.
+`.ci/run` installs the Python packages and calls it.
 
 The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check`, `make cts`, `make route` and `make eco`, each leaving a
 checkpoint in `build/tsync/`. A stage is redone when the content of its inputs
-or its settings change. The route stage stops before detailed routing while
-global routing overflows far or setup is far from met. The eco stage extracts
-the routed macro and is meant to repair it in rounds, which are parked
-(`ECO_ROUNDS = 0`) because the detailed router stopped on the routed database
-(R11). `make final` and `make gds` fill, extract and stream the layout, and
-`make views` writes the LEF, the three Liberty models (one session each), the
-netlist, SPEF and SDC. `make lef`, `make liberty`, `make netlist`, `make spef`
-and `make sdc` write each view alone.
+or its settings change. The floorplan takes the outline frozen with the RTL and
+fails where a pin differs from `views/pin_order.csv`. The placement, tree,
+routing and repair stages estimate wires with the project's own values
+(`flow/rc.tcl`), fitted to extraction by `make correlation`. The route stage
+repairs on the global route and stops before detailed routing while global
+routing overflows far or setup is far from met. The eco stage extracts the
+routed macro and repairs it in up to two rounds, each followed by an
+incremental detailed route. `make final` and `make gds` fill, extract and
+stream the layout, and `make views` writes the LEF, the three Liberty models
+(one session each), the netlist, SPEF and SDC. `make handoff` packs them with
+the GDS and the pin order into `build/tsync/handoff/` with a manifest, and
+`make views-commit` copies the LEF and Liberty into `views/`, which sign-off
+compares with the rebuilt ones.
 
 The project's own checks for what the sign-off tool does not measure are
 `make scan-sim` (shift, load, capture and unload through the four chains),
-`make xcheck` (four-state Icarus run from reset), `make clock-check`,
-`make hold-share`, `make topmetal2`, `make liberty-compare`, `make abutment` and
-`make ir-sources`, and `make own-checks` runs them all. Icarus 13 cannot read
-three of the FFT files, so `make xcheck` runs Icarus on the Yosys elaboration
-of the RTL. `make pin-order` writes `views/pin_order.csv`. The macro is one
-hardened level, so flat timing across a hierarchy does not apply.
+`make xcheck` (four-state Icarus run from reset), `make clock-check`
+(insertion delay, skew, port-register spread and clock-path slew in both modes
+at every corner), `make hold-share`, `make topmetal2`, `make liberty-compare`,
+`make abutment` and `make ir-sources`, and `make own-checks` runs them all.
+Icarus 13 cannot read three of the FFT files, so `make xcheck` runs Icarus on
+the Yosys elaboration of the RTL. `make pin-order` writes
+`views/pin_order.csv`. The macro is one hardened level, so flat timing across a
+hierarchy does not apply. The project's own faults, each planted in a copy and
+caught by the cheapest check that sees it, are listed under `[[fault]]` in
+`signoff/tsync.toml` and run with `signoff run --only faults`.
 
 Tools needed: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
 Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
