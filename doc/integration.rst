@@ -15,9 +15,10 @@ edge of each copy, the power straps on TopMetal2, the tag router at the west
 end of the row, the tag receiver at the east end and the ring master at both
 ends.
 
-The figures in these notes come from run R10, the latest routed macro, which
-is not signed off (section 9). Each measured figure stands in a table that
-names its run, and the tables will be renewed from the final run.
+The figures in these notes come from run R15, the final routed macro, which
+has the outline and pins of the earlier runs. Its sign-off run meets setup
+and hold, and the items it leaves open are listed in section 9. Each
+measured figure names its run.
 
 
 1 Placement and pins
@@ -28,8 +29,16 @@ names its run, and the tables will be renewed from the final run.
 
 Table 1 lists the views. ``make views`` writes them from the final database
 into ``build/tsync/views``, and ``make gds`` writes the layout to
-``build/tsync/6_final.gds``. The views of R10 exist, but the hand-off is made
-from the signed-off run.
+``build/tsync/6_final.gds``. ``make handoff`` builds both and packs them with
+the pin order into ``build/tsync/handoff/``, under the names of Table 1. Its
+``manifest.txt`` lists each file with the make target that wrote it and its
+SHA-256 checksum. No package has been written from R15 yet, and its views
+are those in ``build/tsync/views``.
+
+The repository holds the LEF and the three Liberty models of R15 in
+``views/``, beside the pin order. ``make views-commit`` copies them from the
+build, and every sign-off run compares them with the views rebuilt from the
+database and fails where they differ.
 
 .. list-table:: Table 1. Views
    :header-rows: 1
@@ -57,10 +66,10 @@ from the signed-off run.
      - ``tsync_func.sdc``, ``tsync_shift.sdc``
      - constraints of the two modes (section 3.2)
    * - GDS
-     - ``6_final.gds``
+     - ``tsync.gds``
      - layout
    * - Pin order
-     - ``views/pin_order.csv`` in the repository
+     - ``pin_order.csv``
      - all pins with their edge, offset, layer and direction
 
 The kit models its SRAMs at the fast corner only at -55 C, so the fast model
@@ -119,7 +128,7 @@ all pins, and the document choshi-TSYNC Pin Order describes it.
      - 1
      - 369.18
 
-The abutment check (``make abutment``) placed two copies of R10 from the LEF
+The abutment check (``make abutment``) placed two copies of R15 from the LEF
 and found no gap between any of the 68 pin pairs.
 
 At the ends of the row, the tag router drives the west tag pins of copy 0 and
@@ -184,10 +193,11 @@ pin without a driver. The port arcs of the models already contain this
 latency, so the chip's timing must not add it again with
 ``set_clock_latency``. The clock check (``make clock-check``) measures the same
 trees on the extracted layout, with the pin driven by ``sg13g2_buf_4`` as in
-the SDC, and reports the late arrival with the 5% OCV derate. Table 4 gives
-both for clk_core and Table 5 for clk_ring, at the rising edge.
+the SDC, and reports the late arrival with the 5% OCV derate. It gives the
+same figures in both modes. Table 4 gives both for clk_core and Table 5 for
+clk_ring, at the rising edge.
 
-.. list-table:: Table 4. clk_core latency inside one copy, run R10 (ns)
+.. list-table:: Table 4. clk_core latency inside one copy, run R15 (ns)
    :header-rows: 1
    :widths: 13 12 12 19 19 12 13
 
@@ -199,28 +209,28 @@ both for clk_core and Table 5 for clk_ring, at the rising edge.
      - Skew
      - Run
    * - slow
-     - 1.959
-     - 2.496
-     - 2.147 to 2.711
-     - 2.278 to 2.351
-     - 0.564
-     - R10
+     - 1.457
+     - 1.848
+     - 1.662 to 2.072
+     - 1.755 to 1.936
+     - 0.410
+     - R15
    * - typical
-     - 1.248
-     - 1.616
-     - 1.363 to 1.749
-     - 1.451 to 1.501
-     - 0.386
-     - R10
+     - 0.928
+     - 1.185
+     - 1.052 to 1.322
+     - 1.119 to 1.224
+     - 0.270
+     - R15
    * - fast
-     - 0.870
-     - 1.134
-     - 0.944 to 1.221
-     - 1.004 to 1.044
-     - 0.277
-     - R10
+     - 0.646
+     - 0.819
+     - 0.724 to 0.906
+     - 0.772 to 0.836
+     - 0.182
+     - R15
 
-.. list-table:: Table 5. clk_ring latency inside one copy, run R10 (ns)
+.. list-table:: Table 5. clk_ring latency inside one copy, run R15 (ns)
    :header-rows: 1
    :widths: 16 18 18 34 14
 
@@ -230,25 +240,28 @@ both for clk_core and Table 5 for clk_ring, at the rising edge.
      - Clock check, all clock pins
      - Run
    * - slow
-     - 1.363
-     - 1.410
-     - 1.534 to 1.583
-     - R10
+     - 1.259
+     - 1.311
+     - 1.421 to 1.475
+     - R15
    * - typical
-     - 0.873
-     - 0.904
-     - 0.976 to 1.008
-     - R10
+     - 0.805
+     - 0.840
+     - 0.902 to 0.938
+     - R15
    * - fast
-     - 0.612
-     - 0.633
-     - 0.675 to 0.698
-     - R10
+     - 0.560
+     - 0.587
+     - 0.620 to 0.648
+     - R15
 
 The specification's limits for clk_core inside a copy are an insertion delay
 of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns, both read
-from the clock check. The insertion delay at slow misses its limit
-(section 9).
+from the clock check, and R15 meets both. The specification also requires
+the 113 port registers to lie within 0.1 ns of one another at every corner.
+Their spread, the width of the port-register column of Table 4, misses that
+limit at slow and typical (section 9). The worst slew on the clock paths is
+0.236 ns (clk_core at slow), against the clock check's limit of 1.0 ns.
 
 2.3 Balancing the four copies
 -----------------------------
@@ -262,12 +275,14 @@ balanced against the port registers of the copies rather than against their
 pins.
 
 The hop between neighbouring copies is short, and its hold slack is small
-(section 3.1). Any amount by which clk_core reaches an east copy later than
+(section 3.1), with the spread of the port registers inside a copy already
+taken from it. Any amount by which clk_core reaches an east copy later than
 its west neighbour comes out of that slack, together with the OCV of the
 chip's tree below the point where the two branches part. The difference must
-stay well below the hold slack of the tag hop at the fast corner. Where the
-chip cannot balance the pins closely, it lets the clock reach the east copies
-first, because the setup slack of the hop is far larger than its hold slack.
+stay well below the hold slack of the tag hop at the fast corner (Table 6).
+Where the chip cannot balance the pins closely, it lets the clock reach the
+east copies first, because the setup slack of the hop is far larger than its
+hold slack.
 The same rule holds for ``clk_ring`` and for the test clock in shift mode,
 with the ring and scan hops.
 
@@ -287,7 +302,7 @@ the 5% OCV derate is taken off the slack. Table 6 gives the result in
 functional mode. In shift mode the hold slacks are the same, and the setup
 slacks grow with the 50 ns period.
 
-.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R10 (ns)
+.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R15 (ns)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -298,27 +313,29 @@ slacks grow with the 50 ns period.
      - Hold, fast
      - Run
    * - tag
-     - 5.373
-     - 0.447
-     - 7.330
-     - 0.143
-     - R10
+     - 5.769
+     - 0.728
+     - 7.440
+     - 0.248
+     - R15
    * - scan
-     - 6.643
-     - 0.954
-     - 7.711
-     - 0.349
-     - R10
+     - 6.610
+     - 1.092
+     - 7.705
+     - 0.411
+     - R15
    * - ring
-     - 33.164
-     - 2.153
-     - 37.337
-     - 0.743
-     - R10
+     - 33.882
+     - 1.901
+     - 37.586
+     - 0.641
+     - R15
 
-The check covers two copies at equal clock arrival. Four copies, the chip's
-tree and the chip's OCV are not covered, and the chip's timing of the row
-must add them.
+The slacks contain the spread of the port registers (section 2.2), because
+each port arc of the models carries the latency of its own register. The
+check covers two copies at equal clock arrival. Four copies, the chip's tree
+and the chip's OCV are not covered, and the chip's timing of the row must add
+them.
 
 3.2 Constraints by mode
 -----------------------
@@ -376,10 +393,10 @@ The VDD and VSS pins are the TopMetal1 straps of the macro's grid. They run
 north to south across the full height, 2.20 um wide at a pitch of 75.60 um
 for each net, with each VSS strap 37.80 um west of a VDD strap. Four shorter
 VSS shapes on TopMetal1 belong to the pin as well. The macro has no ring and
-no shape on TopMetal2. Table 8 gives the positions in the LEF of R10,
+no shape on TopMetal2. Table 8 gives the positions in the LEF of R15,
 counted eastwards from the west edge to the centre of each strap.
 
-.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R10
+.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R15
    :header-rows: 1
    :widths: 10 10 36 14 30
 
@@ -426,13 +443,13 @@ The chip's TopMetal2 straps run east to west across the row and connect to
 the TopMetal1 pins through TopVia2 wherever they cross a pin of their own
 net. The four copies stand at one y, so one set of straps serves the row. A
 2.20 um pin holds one column of TopVia2 (0.90 um vias inside 0.50 um of
-TopMetal1 enclosure, rules TV2.a and TV2.c). The VSS shape of 1.64 um is too
-narrow for that enclosure.
+TopMetal1 enclosure, rules TV2.a and TV2.c), which needs 1.9 um of width.
+The VSS shape of 1.64 um is too narrow for it.
 
 The IR analysis of the macro assumes the straps of Table 9, which
 ``IR_STRAP_PITCH``, ``IR_STRAP_WIDTH`` and ``IR_STRAP_OFFSET`` in the Makefile
 set. ``make ir-sources`` writes the feed points where these straps cross the
-TopMetal1 pins.
+TopMetal1 pins, and it skips every TopMetal1 piece narrower than 1.9 um.
 
 .. list-table:: Table 9. Chip straps assumed for the IR feed points
    :header-rows: 1
@@ -453,13 +470,14 @@ TopMetal1 pins.
    * - Space between neighbouring straps
      - 40 um
    * - Feed points
-     - 242 on VDD, 252 on VSS
+     - 242 on VDD, 250 on VSS
 
-Two of the 252 VSS feed points lie on the 1.64 um shape, where no TopVia2 can
-be placed. The drop without them has not been analysed. Straps at another
-offset or pitch give other feed points, and the drop has not been analysed
-for them either. The TopMetal1 pins also reach the north and south edges, but
-the analysis assumes no feed there.
+The 1.64 um shape at x = 1,490.22 um crosses the VSS straps at 975 um and
+1,075 um, but it carries no feed point, so the chip need not place a TopVia2
+there. The IR analysis of R15 ran with the 250 VSS points and no feed on
+that shape. Straps at another offset or pitch give other feed points, and
+the drop has not been analysed for them. The TopMetal1 pins also reach the
+north and south edges, but the analysis assumes no feed there.
 
 TopMetal2 lines must stay 5.0 um apart where at least one of them is wider
 than 5.0 um and they run side by side for more than 50.0 um (rule TM2.bR of
@@ -475,15 +493,15 @@ TopMetal2 (section 8), so the chip's DRC decides TM2.bR over the row.
 The specification's limit of 3% per rail covers the whole static drop from
 the chip's supply to the cells. The chip's drop up to the feed points and the
 macro's drop from them add, so the limit is shared. These notes give the
-macro 0.5% per rail, about twice its drop in R10, to leave room for the
-repairs that are still open and for the estimate in its power. The chip keeps
+macro 0.5% per rail, about two and a half times its drop in R15, to leave
+room for a new placement and for the estimate in its power. The chip keeps
 2.5% per rail from its supply pins to the feed points, including the TopMetal2
 straps and the TopVia2 at the crossings. Table 10 gives the shares at
-1.20 V against the drop of R10. The macro's own sign-off still judges its
+1.20 V against the drop of R15. The macro's own sign-off still judges its
 drop against the full 3%, so the shares of Table 10 are the ones the chip
 plans with.
 
-.. list-table:: Table 10. IR-drop budget per rail, measured in run R10
+.. list-table:: Table 10. IR-drop budget per rail, measured in run R15
    :header-rows: 1
    :widths: 12 18 34 28 8
 
@@ -495,8 +513,8 @@ plans with.
    * - Macro
      - 0.5% (6 mV)
      - feed points to the cells
-     - VDD 0.22% (2.62 mV), VSS 0.25% (2.98 mV), at 37.1 mW
-     - R10
+     - VDD 0.19% (2.32 mV), VSS 0.20% (2.37 mV), at 34.67 mW
+     - R15
    * - Chip
      - 2.5% (30 mV)
      - supply pins to the feed points
@@ -509,11 +527,11 @@ plans with.
      -
 
 The sign-off command analysed the macro's drop statically, with ideal
-supplies at the feed points of Table 9. The power of 37.1 mW is that of the
+supplies at the feed points of Table 9. The power of 34.67 mW is that of the
 testbench workload in functional mode at the typical corner. Its activity
 comes from a run without cell delays, which leaves out glitch power, so the
-power and the drop are estimates. At 1.20 V the power comes to about 31 mA per
-copy and 124 mA for the row.
+power and the drop are estimates. At 1.20 V the power comes to about 29 mA per
+copy and 116 mA for the row.
 
 
 5 Scan
@@ -531,7 +549,7 @@ port branch of the tree, so the hop between copies stays within one clock. A
 lockup latch sits inside the copy wherever a chain passes between clk_core
 and clk_ring flip-flops. Table 11 gives the chain lengths.
 
-.. list-table:: Table 11. Scan chains, run R10
+.. list-table:: Table 11. Scan chains, run R15
    :header-rows: 1
    :widths: 12 22 22 26 18
 
@@ -544,26 +562,26 @@ and clk_ring flip-flops. Table 11 gives the chain lengths.
      - 764
      - 2
      - 3,056
-     - R10
+     - R15
    * - 1
      - 765
      - 0
      - 3,060
-     - R10
+     - R15
    * - 2
      - 765
      - 2
      - 3,060
-     - R10
+     - R15
    * - 3
      - 765
      - 2
      - 3,060
-     - R10
+     - R15
 
-The lengths come from the placement stage of R10, where the chains are
-stitched. The longest chain sets the load of the row at 3,060 shift cycles
-(153 us at 50 ns).
+The chains are stitched at placement, and R15 takes its placement from run
+R14, whose scan report gives these lengths. The longest chain sets the load
+of the row at 3,060 shift cycles (153 us at 50 ns).
 
 5.2 Reset synchronizers in a pattern
 ------------------------------------
@@ -613,13 +631,14 @@ A pattern is applied in three steps.
 #. Unload. ``scan_en`` rises to 1 and the captured state is shifted out while
    the next pattern is shifted in.
 
-The scan simulation (``make scan-sim``) last ran on the placed database of
-commit 779c2a2, before R10, with 757 flip-flops in each chain. It applied
-these three steps to three random patterns with all four synchronizer
-flip-flops loaded with 1, and all unloaded bits matched the prediction with
-no flip-flop reset. With 0 loaded into either flip-flop of the core reset
-synchronizer, the capture cleared all 537 clk_core flip-flops that the
-synchronized reset reaches. It has not been run on the chains of R10.
+The scan simulation (``make scan-sim``) ran on the placed database of R15,
+whose chains are those of Table 11, and ended SCAN PASS. It simulates one
+copy, not the row. It applied these three steps to three random patterns
+with all four synchronizer flip-flops loaded with 1, and in each pattern all
+3,059 unloaded bits matched the prediction with no flip-flop reset. With 0
+loaded into either flip-flop of the core reset synchronizer, the capture
+cleared all 537 clk_core flip-flops that the synchronized reset reaches. A 0
+in the ring reset synchronizer was not simulated.
 
 
 6 Resets and start-up
@@ -760,13 +779,13 @@ what it leaves to the chip.
    * - Metal1 to Metal5
      - signals and grid of the macro, obstructed in the LEF over the whole
        outline
-     - LEF of R10
+     - LEF of R15
    * - TopMetal1
      - supply pins of the macro, obstructed elsewhere over the outline
-     - LEF of R10
+     - LEF of R15
    * - TopMetal2
      - free for the chip, no shape of the macro
-     - ``make topmetal2`` on the GDS and database of R10
+     - ``make topmetal2`` on the GDS and database of R15
 
 The copies abut with no gap and need no halo between them. The macro keeps
 its standard cells 7.68 um inside its east and west edges and 7.56 um inside
@@ -774,69 +793,61 @@ its north and south edges, and the SRAM keep-outs lie inside the outline. The
 chip therefore needs no placement halo for the macro's sake, and its router
 keeps its own spacing to the outline through the LEF obstructions.
 
-Routing of the macro does come close to its edges. In the layout of R10,
-Metal2 comes within 0.38 um of the west edge and 0.86 um of the east edge,
-Metal4 within 0.86 um and Metal5 within 1.30 um of the west edge, and the
+Routing of the macro does come close to its edges. In the layout of R15,
+Metal2 comes within 2.78 um of the west edge and 3.74 um of the east edge,
+Metal4 within 0.86 um and Metal5 within 0.82 um of the west edge, and the
 Metal3 pins with their wires touch both edges. At each of the three seams of
 the row these shapes of two copies face one another with no obstruction
 between them. No DRC of abutted copies has been run, so the chip's DRC of the
 row must cover the seams.
 
-The macro holds no metal fill, and the DRC of R10 did not check density. It
-checked the seven SRAMs as black boxes. TopMetal1 covers about 6% of the
-outline and TopMetal2 none. The kit's minimum global densities (35% on
-Metal1 to Metal5, 25% on TopMetal1 and TopMetal2) are therefore judged on the
-chip, whose fill must cover the macro or whose totals must meet them without
-it.
+The macro holds no metal fill, and no density check has been run on R15.
+The sign-off DRC of R15 checked the seven SRAMs as black boxes. TopMetal1
+covers about 6% of the outline and TopMetal2 none. The kit's minimum global
+densities (35% on Metal1 to Metal5, 25% on TopMetal1 and TopMetal2) are
+therefore judged on the chip, whose fill must cover the macro or whose totals
+must meet them without it.
 
 
 9 Open items
 ============
 
-R10 is not signed off. Its last sign-off run ended SIGNOFF OPEN, and each
-miss stands in ``signoff/pending`` with its figure. Table 16 lists them with
-their effect on integration. The outline, the pins and the supply pins are
-fixed at RTL freeze, so the repairs change none of them. They can change the
-Liberty models, the latency of Tables 4 and 5 and the hop slack of Table 6,
-which are renewed from the final run.
+R15 is not signed off. Its sign-off run meets setup at the slow corner
+(+0.652 ns) and hold at the fast corner (+0.063 ns) in both modes. The misses
+that remain stand in ``signoff/pending`` with their figures, two from the
+sign-off run and one from the clock check. Table 16 lists them with their
+effect on integration. The outline, the pins and the supply pins are fixed
+with the RTL, so no repair changes them. A repair of the slew and
+capacitance misses needs a new placement, and a new run would renew the
+Liberty models and Tables 4 to 6.
 
-.. list-table:: Table 16. Open items of run R10
+.. list-table:: Table 16. Open items of run R15
    :header-rows: 1
    :widths: 26 30 44
 
    * - Item
-     - Figure in R10
+     - Figure in R15
      - Effect on integration
-   * - ``tsync:slack:setup/func/slow_1p08V_125C``
-     - -1.130 ns on 35 of 6,535 endpoints, TNS -9.732 ns
-     - Internal paths, the worst from ``u_regs/valid_shift[1]`` to
-       ``u_fft/u_peak/peak_valid``. The models hold no internal path, so the
-       chip's timing of the row does not show this miss. Until it is
-       repaired, the macro is not shown to run at 8.70 ns at the slow corner.
-   * - ``tsync:slack:hold/func/fast_1p32V_m40C``
-     - -0.022 ns on 2 endpoints
-     - Internal, at SRAM input pins (``u_binner/write_data[1]`` into binner
-       bank 0). Not visible in the models. The macro is not shown to hold
-       at the fast corner until it is repaired.
-   * - ``tsync:slack:hold/shift/fast_1p32V_m40C``
-     - -0.022 ns on 2 endpoints
-     - The same SRAM pins in shift mode. No scan chain endpoint is among
-       them.
    * - ``tsync:electrical:slew/*``
-     - 8 pins over at slow, worst 2.971 ns against 2.507 ns
-     - Internal nets, the worst into the loader copies of the FFT crossbar,
-       no port pin. No effect at the boundary.
+     - 14 pins over at slow (3 at typical and fast), worst
+       ``u_fft/u_fft_bank3/u_macro/B_DIN[11]`` at 1.073 ns against the
+       SRAM's 0.595 ns
+     - Internal to the macro, mostly long nets into SRAM input pins. No port
+       pin is among them, so the chip's nets are not affected. At the SRAM
+       pins the slew lies beyond the range their models are characterized
+       for, so the accuracy of the timing there and the reliability of those
+       pins are open.
    * - ``tsync:electrical:capacitance/*``
-     - 5 pins over at slow, worst 455.6 fF against 300 fF
-     - Internal nets, the worst ``u_binner/load_address[2]``, no port pin.
-       No effect at the boundary.
-   * - ``tsync:electrical:fanout/*``
-     - 3 pins over the limit of 8, worst two clock buffers with 16 sinks
-     - Inside the clk_core tree, on the FFT clock gate's branch in the tag
-       band. Its repair changes the tree and can move the latency of
-       Table 4.
-   * - ``clock_insertion``
-     - clk_core insertion delay at slow 2.711 ns against 2.7 ns
-     - The chip's tree sees 11 ps more latency behind each ``clk_core`` pin
-       than the specification allows. The chip times with the latency of
-       the models (Table 4), which the repair will renew.
+     - 2 pins over at every corner, ``u_fft/u_twiddle/u_macro/A_DOUT[12]``
+       and ``[13]`` at 163.5 fF and 159 fF against the SRAM's 64 fF at slow
+     - Internal to the macro, two twiddle-table outputs that drive capture
+       registers 150 um south. The chip's nets are not affected. The output
+       delay of those pins is read beyond their characterized load, so its
+       accuracy and the reliability of the pins are open.
+   * - ``clock_port_spread``
+     - port registers 0.182 ns apart at slow, 0.105 ns at typical and
+       0.064 ns at fast, against 0.1 ns (``make clock-check``, both modes)
+     - The spread is taken from the hop slack of Table 6, so it leaves the
+       chip less of the hop's hold margin for the skew and OCV between
+       neighbouring copies (section 2.3). With the spread included, the
+       abutment check gives +0.248 ns on the tag hop at fast.

@@ -162,6 +162,15 @@ router's markers.
      - 318
      - n/a
      - 505,746 (tree)
+   * - R15
+     - 2026-12-26
+     - routed, repaired, filled, GDS (extracted), sign-off
+     - +0.652
+     - 0.000
+     - +0.182 (fast +0.063)
+     - 318 (R14's placement)
+     - 0
+     - 506,092
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,

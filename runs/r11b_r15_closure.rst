@@ -240,3 +240,63 @@ buffered 575 nets, and the new buffers stood so far from their loads that
 setup fell to -3.209 ns, so it was stopped after one round and the result of
 two locked rounds is kept. Reserving room beside the SRAM pins at placement
 is the fix that these misses point to, and it needs a new placement.
+
+7. R15 sign-off
+===============
+
+``make signoff`` ran twice on R15. The first run, at commit 0743bb2 with
+``--record``, renewed ``runs/signoff.csv`` and ended SIGNOFF FAIL, because
+the rows of R10's setup, hold and fanout misses in ``signoff/pending`` had
+nothing left to cover. The second, at commit 8d1632e with the list renewed,
+is the one the README quotes. The command's lines on the two open checks::
+
+    fail slew/func/slow_1p08V_125C: 14 pins over; worst u_fft/u_fft_bank3/u_macro/B_DIN[11] 1.073 ns (at most 0.5952), u_fft/u_xbar/captured[95]$_DFF_P_/SCD 1.4 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_fft/u_twiddle/u_macro/A_DOUT[12] 163.5 fF (at most 64), u_fft/u_twiddle/u_macro/A_DOUT[13] 159 fF (at most 64)
+
+The own clock check, in both modes::
+
+    PASS  insertion delay clk_core func slow     2.072 ns  limit 2.70
+    PASS  skew clk_core func slow                0.410 ns  limit 0.60
+    FAIL  port-branch spread func slow           0.182 ns  limit 0.10  113 registers, 1.755 ns at u_binner/write_data[0]$_DFFE_PP_/CLK to 1.936 ns at u_tag_path/stage1_time[7]$_DFF_P_/CLK
+
+Table 4 sets R15 against R10.
+
+.. list-table:: Table 4. R10 against R15, extracted
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R15
+   * - Setup at slow (ns)
+     - -1.130 on 35 endpoints
+     - +0.652
+   * - Hold at fast (ns)
+     - -0.022 on 2 endpoints
+     - +0.063
+   * - Slew misses at slow
+     - 8 (Liberty limits)
+     - 14 (Liberty and the SDC's 1.0 ns)
+   * - Capacitance misses
+     - 5
+     - 2
+   * - Clock buffers over fanout 8
+     - 3
+     - 0
+   * - Clock insertion delay at slow (ns)
+     - 2.711
+     - 2.072
+   * - Skew at slow (ns)
+     - 0.564
+     - 0.410
+   * - Port-register spread at slow (ns)
+     - 0.073
+     - 0.182
+   * - Hold-buffer share
+     - 1.75%
+     - 1.81%
+   * - Cell area (um2)
+     - 499,532
+     - 506,092
+   * - Power (mW)
+     - 37.1
+     - 34.7

@@ -10,35 +10,40 @@ register ring on its own 25 MHz clock configures the macro. Four copies abut in
 a row on the chip, one per remote link. The design has one butterfly lane
 (`LANES = 1`), about 32,000 cells and seven SRAMs.
 
-![Routed macro, one lane (run R10)](runs/final_routed.png)
+![Routed macro, one lane (run R15)](runs/final_routed.png)
 
 ## Targets and results
 
 The specification's targets against what the runs measured. A run name points
-to its record in `runs/`. Timing is at the slow corner (1.08 V, 125 C) with 5%
-OCV and 0.26 ns of setup uncertainty unless a corner is named.
+to its record in `runs/`, and each figure names the commit whose flow made it.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns of setup
+uncertainty unless a corner is named. R15 was built by the flow of commit
+0743bb2, and its last `make signoff` ran at commit 8d1632e, whose flow is the
+same.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload |
-| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload |
-| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload |
-| Starting utilization | 52% | 51.6% | R10 floorplan |
-| Placed setup WNS, 5% OCV | no worse than -0.435 ns | +0.48 ns | R10 |
-| Setup and hold after the clock tree, placement parasitics | met | +0.220 ns, hold +0.017 ns | R10 |
-| Setup at slow, routed and extracted, func mode | met | -1.130 ns on 35 endpoints (TNS -9.732 ns) | R10, sign-off |
-| Hold at fast, func and shift modes | met | -0.022 ns on 2 SRAM data pins | R10, sign-off |
-| Clock insertion delay at slow | 2.7 ns | 2.711 ns, late arrival with the 5% OCV derate (misses by 11 ps) | R10, clock check |
-| Clock skew | 0.6 ns | 0.564 ns (0.386 typical, 0.277 fast) | R10, clock check |
-| Port registers within | 0.1 ns | 0.073 ns (0.050 typical, 0.039 fast) | R10, clock check |
-| Hold buffers | under 8% of cell area | 1.75% | R10, hold-share |
-| Global-route overflow, router markers, antenna nets | 0 | 23 (cleared by the detailed router), 0, 0 | R10 |
-| Static IR drop per rail | 3% | 0.22% on VDD, 0.25% on VSS (37.1 mW) | R10, sign-off |
-| Liberty models against extracted timing | 100 ps | worst 54 ps at slow, typical and fast | R10, liberty-compare |
-| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.143 ns at fast, setup +5.373 ns at slow | R10, abutment |
+| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload, 8d1632e |
+| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload, 8d1632e |
+| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload, 8d1632e |
+| Outline | 1,882,300 um2 | 1,676.64 x 1,122.66 um (1,882,276 um2) | R15, 8d1632e |
+| Starting utilization | 52% | 51.6% | R15 floorplan, 8d1632e |
+| Setup at slow, routed and extracted, both modes | met | +0.652 ns | R15, sign-off, 8d1632e |
+| Hold at fast, both modes | met | +0.063 ns | R15, sign-off, 8d1632e |
+| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | fanout met; 14 slew and 2 capacitance misses at SRAM pins | R15, sign-off, 8d1632e |
+| Clock insertion delay at slow | 2.7 ns | 2.072 ns, late with the 5% OCV derate | R15, clock check, 8d1632e |
+| Clock skew | 0.6 ns | 0.410 ns (0.270 typical, 0.182 fast) | R15, clock check, 8d1632e |
+| Port registers within | 0.1 ns | 0.182 ns (0.105 typical, 0.064 fast), missed | R15, clock check, 8d1632e |
+| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner | R15, clock check, 8d1632e |
+| Hold buffers | under 8% of cell area | 1.81% | R15, hold-share, 8d1632e |
+| Global-route overflow, router markers, antenna nets | 0 | 28 (cleared by the detailed router), 0, 0 | R15, 0743bb2 |
+| Static IR drop per rail | 3% (0.5% the macro's share) | 0.19% on VDD, 0.20% on VSS (34.7 mW) | R15, sign-off, 8d1632e |
+| Liberty models against extracted timing | 100 ps | worst 50 ps, at slow | R15, liberty-compare, 8d1632e |
+| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.248 ns at fast | R15, abutment, 8d1632e |
 
-The figures of R10 rest on parasitics extracted with the platform's nominal
-rules and scaled by 1.12 and 0.88 for the slow and fast corners.
+The figures of R15 rest on parasitics extracted with the platform's nominal
+rules and scaled by 1.12 and 0.88 for the slow and fast corners in the flow,
+and on the kit's own extraction in sign-off.
 
 ## Sign-off
 
@@ -49,15 +54,15 @@ slow, typical and fast corners, and then runs the project's own checks. The
 command's report is in `build/signoff/tsync/`, the own checks' output in
 `build/checks/`.
 
-The last run of `make signoff` on R10 ended with SIGNOFF OPEN: 28 of the
-command's checks passed, among them DRC, LVS, antenna, routing, gate-level
-simulation, equivalence, the comparison with the RTL, crossings, power, IR drop
-and the record, and slack and electrical stayed open. Of the own checks the
-clock check failed on the insertion delay. Every miss stands in
+On R15 the command passed every check but electrical: setup, hold, clocks,
+DRC, LVS, antenna, routing, IR drop, gate-level simulation, equivalence, the
+comparison with the RTL, crossings, the rebuilt views and the project's
+faults. Electrical fails on 14 slew misses at slow (3 at typical and fast) and
+on 2 capacitance misses, all on long nets at SRAM pins. Of the own checks the
+clock check fails on the port-register spread. Every miss stands in
 `signoff/pending` with its figure: rows keyed `tsync:CHECK:ITEM` for the
 command's checks, and rows without a colon for the own checks. The command's
-main figures are recorded in `runs/signoff.csv`, and its own lines are quoted
-in `runs/r9_r11_ports_and_sign_off.rst`.
+main figures are recorded in `runs/signoff.csv`.
 
 The design is not signed off.
 
@@ -129,22 +134,25 @@ Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
 
 Closed: the full-size RTL and its freeze, the bit-exact model, the testbench
 (nine runs, mutants 29 of 30 and 20 of 20, coverage of 90% or better, run in
-CI), the constraints, the routed and filled macro with its GDS and views, the
-scan simulation, and the pin order.
+CI) and the internal-net checks, the constraints, the frozen outline and pin
+order, the routed and filled macro of R15 with its GDS and views, setup and
+hold in both modes, the clock insertion delay and skew, the repair stage on
+the routed macro, the scan simulation on R15's placement, and the hand-off
+package (`make handoff`).
 
-Open, with the figures of R10:
+Open, with the figures of R15:
 
-- Setup misses by 1.130 ns at slow on 35 endpoints, on nets between the
-  register-file pocket and the peak search and on the binner's loader nets.
-  These need repair on the extracted wires, and the repair rounds are parked
-  because the detailed router stops on the routed database (DRT-1010).
-- Hold misses by 0.022 ns at fast on two data pins of a binner SRAM.
-- Slew and load limits are broken on a few nets, listed in
-  `signoff/pending`, for the same reason, and three clock buffers of the FFT
-  gate's tag-band branch drive 16 sinks against the fanout limit of 8.
-- The clk_core insertion delay is 2.711 ns at slow against 2.7 ns.
-- One mutant survives, the FFT clock gate's enable stuck at 1, which only
-  adds clock edges to registers whose contents are not used while the engine
-  is idle, so no port-level test can catch it. A lost reset on the register
-  file's offset-write pulse survived in an earlier draw and was set aside in
-  later ones.
+- Slew and capacitance misses on long nets into SRAM pins and out of the
+  twiddle table (`signoff/pending`). The repair buffers of the last stage find
+  no free site near those pins, and three forms of the repair round were
+  tried. Room reserved beside the SRAM pins at placement is the likely fix.
+- The port registers are 0.182 ns apart at slow against 0.1 ns, because the
+  tag path's edge registers are left to the placer and spread over most of
+  the die.
+- The incremental global route writes its congestion report under an
+  unreadable file name in the working folder (seen in R15's repair stage).
+  The report named in the script is not written.
+- One mutant survives in the sign-off draw, the FFT clock gate's enable stuck
+  at 1. No port-level test can see it, and the sign-off bench may not reach
+  inside the design, so the internal-net checks of `make internal-checks`
+  catch it (and a lost reset on the offset-write pulse) instead.
