@@ -174,8 +174,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
             odb::dbWire_destroy $wire
         }
     }
-    # No report file, as in the routing stage
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file [build_path 6_eco_congestion.rpt]
     global_connect
     puts $report [format "round %d: %d nets routed again" $round [llength $changed]]
     flush $report
