@@ -171,6 +171,15 @@ router's markers.
      - 318 (R14's placement)
      - 0
      - 506,092
+   * - R16
+     - 2026-12-26
+     - routed, repaired, filled, GDS (extracted), no sign-off run
+     - -0.298
+     - -0.298
+     - +0.175 (fast +0.061)
+     - 318 (R14's placement)
+     - 0
+     - not recorded
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,

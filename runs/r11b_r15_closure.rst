@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. r11b_r15_closure.rst    repair stage, tree, placement and R15
+.. r11b_r15_closure.rst    repair stage, tree, placement, R15 and R16
 .. ------------------------------------------------------------------
 
 ============================================================
@@ -300,3 +300,27 @@ Table 4 sets R15 against R10.
    * - Power (mW)
      - 37.1
      - 34.7
+
+8. R16. Port branches on the builder's tree
+===========================================
+
+R16 took R14's placement again and gave the port branches the tree
+builder's own tree, without the leaf groups of the smaller branches. The
+port registers then lay 0.054 ns apart after the tree, and 0.046 ns once
+extracted (clock arrival without derates, ``6_final_clocks.rpt``), with no
+clock buffer above fanout 8 and the same insertion delay and skew as R15.
+The repair stage took the slew misses from 50 to 8 (each within 0.1 ns of
+the 1.0 ns limit) and the capacitance misses from 4 to 1. Setup, however,
+missed at slow on one path after both rounds::
+
+    check  corner     wns ns       tns ns
+    setup  slow       -0.298       -0.298
+    hold   fast        0.061        0.000
+
+The path runs from ``u_regs/valid_shift[0]`` in the register-file pocket to
+``u_fft/u_peak/peak_valid`` through a chain of buffers that each drive about
+0.3 pF across the die, the worst path of R10 as well. In R15 it met setup.
+R15 meets setup and hold, so it stays the macro of record, and the flow was
+returned to R15's. No sign-off run was made on R16. Its port branches are
+the fix that the spread of R15 points to, once that path is registered or
+its ends are placed nearer.

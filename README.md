@@ -148,7 +148,10 @@ Open, with the figures of R15:
   tried. Room reserved beside the SRAM pins at placement is the likely fix.
 - The port registers are 0.182 ns apart at slow against 0.1 ns, because the
   tag path's edge registers are left to the placer and spread over most of
-  the die.
+  the die. In R16 the port branches kept the tree builder's own tree and the
+  spread fell to 0.046 ns, but one long path from the register file to the
+  peak search then missed setup by 0.298 ns, so R15 stays the macro of
+  record.
 - The incremental global route writes its congestion report under an
   unreadable file name in the working folder (seen in R15's repair stage).
   The report named in the script is not written.
