@@ -32,8 +32,8 @@ into ``build/tsync/views``, and ``make gds`` writes the layout to
 ``build/tsync/6_final.gds``. ``make handoff`` builds both and packs them with
 the pin order into ``build/tsync/handoff/``, under the names of Table 1. Its
 ``manifest.txt`` lists each file with the make target that wrote it and its
-SHA-256 checksum. No package has been written from R15 yet, and its views
-are those in ``build/tsync/views``.
+SHA-256 checksum. The package of R15 was written at commit b617aa6, whose
+flow is R15's, and holds 12 files.
 
 The repository holds the LEF and the three Liberty models of R15 in
 ``views/``, beside the pin order. ``make views-commit`` copies them from the
