@@ -30,7 +30,7 @@ same.
 | Starting utilization | 52% | 51.6% | R15 floorplan, 8d1632e |
 | Setup at slow, routed and extracted, both modes | met | +0.652 ns | R15, sign-off, 8d1632e |
 | Hold at fast, both modes | met | +0.063 ns | R15, sign-off, 8d1632e |
-| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | fanout met; 14 slew and 2 capacitance misses at SRAM pins | R15, sign-off, 8d1632e |
+| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | fanout met; 14 slew misses, most at SRAM inputs, and 2 capacitance misses at the twiddle table's outputs | R15, sign-off, 8d1632e |
 | Clock insertion delay at slow | 2.7 ns | 2.072 ns, late with the 5% OCV derate | R15, clock check, 8d1632e |
 | Clock skew | 0.6 ns | 0.410 ns (0.270 typical, 0.182 fast) | R15, clock check, 8d1632e |
 | Port registers within | 0.1 ns | 0.182 ns (0.105 typical, 0.064 fast), missed | R15, clock check, 8d1632e |
@@ -58,7 +58,7 @@ On R15 the command passed every check but electrical: setup, hold, clocks,
 DRC, LVS, antenna, routing, IR drop, gate-level simulation, equivalence, the
 comparison with the RTL, crossings, the rebuilt views and the project's
 faults. Electrical fails on 14 slew misses at slow (3 at typical and fast) and
-on 2 capacitance misses, all on long nets at SRAM pins. Of the own checks the
+on 2 capacitance misses, on long nets, most of them at SRAM pins. Of the own checks the
 clock check fails on the port-register spread. Every miss stands in
 `signoff/pending` with its figure: rows keyed `tsync:CHECK:ITEM` for the
 command's checks, and rows without a colon for the own checks. The command's
