@@ -324,3 +324,20 @@ R15 meets setup and hold, so it stays the macro of record, and the flow was
 returned to R15's. No sign-off run was made on R16. Its port branches are
 the fix that the spread of R15 points to, once that path is registered or
 its ends are placed nearer.
+
+9. R15 from a fresh clone
+=========================
+
+``make signoff`` ran once more in a fresh clone of commit e276f83 with an
+empty ``build/``. It took 62 minutes 46 seconds of wall time, 37 minutes of
+them from synthesis to the GDS. The placement, the reports of the global
+route, the repair stage and the final stage came out identical to those of
+R15, and the committed views equalled the rebuilt ones. The command ended as
+on R15, and the record check found every main figure within its band of
+``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN tsync (not signed off): 31 passed; open: electrical; not applicable: frozen, levels
+
+The own checks gave the same result, with the clock check failing on the
+port-register spread of 0.182 ns at slow and the five others passing.

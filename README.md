@@ -64,6 +64,11 @@ clock check fails on the port-register spread. Every miss stands in
 command's checks, and rows without a colon for the own checks. The command's
 main figures are recorded in `runs/signoff.csv`.
 
+A fresh clone of commit e276f83 with an empty `build/` reproduced R15 under
+`make signoff` in 63 minutes: the same layout reports, SIGNOFF OPEN with
+electrical open, the record check within its bands, and the same own-check
+result (`runs/r11b_r15_closure.rst`, section 9).
+
 The design is not signed off.
 
 ## RTL freeze
