@@ -122,6 +122,118 @@ proc extract_routed {name} {
 }
 
 # ------------------------------------------------------------------
+# Buffers at the pins over a rule
+# ------------------------------------------------------------------
+
+# repair_design finds the slew and load misses on the extracted wires,
+# but plans its buffers on straight wires and the platform's wire
+# values. On R15 it judged 14 of its misses mended that were still over
+# once routed, most on long nets into SRAM pins and one SRAM output with
+# 163 fF on 64. Such a net therefore gets one buffer where the routed
+# wire shows the fault, ahead of repair_design:
+#   - a driver over its own slew or load limit gets the buffer at its
+#     pin, driving every load;
+#   - a load over its slew limit, with the driver within its own, gets
+#     it halfway along, driving the loads within ECO_PIN_RADIUS of it;
+#   - a tie cell's load over its limit gets the tie moved beside it.
+# Nets of the clock tree are left to the tree.
+proc rule_miss_pins {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+            error "unparsed rule line: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+proc iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+}
+
+proc sta_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc buffer_rule_misses {stream} {
+    set missing {}
+    foreach name [rule_miss_pins] {
+        if {[string first / $name] < 0} continue
+        lappend missing [sta::sta_to_db_pin [get_pins $name]]
+    }
+
+    # The plan is made on the nets as they stand, before any buffer goes in.
+    set at_driver {}
+    set halfway [dict create]
+    set moved 0
+    foreach iterm $missing {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "" || [string match clk* [[$driver getInst] getName]]} continue
+
+        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            # One tie cell a load, so the tie itself moves to the pin.
+            lassign [iterm_point $iterm] x y
+            set tie [$driver getInst]
+            $tie setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+            lappend ::eco_free [$tie getName]
+            incr moved
+            puts $stream [format "  tie %s moved to %s" [$tie getName] [sta_pin_name $iterm]]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend at_driver $driver
+        } else {
+            dict lappend halfway $driver $iterm
+        }
+    }
+    set at_driver [lsort -unique $at_driver]
+
+    set added 0
+    foreach driver $at_driver {
+        lassign [iterm_point $driver] x y
+        insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets [[$driver getNet] getName]] \
+            -location [list $x $y] -buffer_name eco_rule -net_name eco_rule
+        incr added
+        puts $stream [format "  buffer at driver %s" [sta_pin_name $driver]]
+    }
+    dict for {driver iterms} $halfway {
+        if {$driver in $at_driver} continue
+        lassign [iterm_point $driver] driver_x driver_y
+        set covered {}
+        foreach iterm $iterms {
+            if {$iterm in $covered} continue
+            lassign [iterm_point $iterm] x y
+            set net [$iterm getNet]
+            set loads {}
+            foreach other [$net getITerms] {
+                if {$other eq $driver || ![$other isInputSignal] || $other in $covered} continue
+                lassign [iterm_point $other] load_x load_y
+                if {abs($load_x - $x) + abs($load_y - $y) <= $::env(ECO_PIN_RADIUS)} {
+                    lappend loads [get_pins [sta_pin_name $other]]
+                    lappend covered $other
+                }
+            }
+            insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets [$net getName]] -load_pins $loads \
+                -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+                -buffer_name eco_rule -net_name eco_rule
+            incr added
+            puts $stream [format "  buffer halfway to %s, %d loads" [sta_pin_name $iterm] [llength $loads]]
+        }
+    }
+    puts $stream [format "rule misses: %d pins, %d buffers added, %d ties moved" [llength $missing] $added $moved]
+    flush $stream
+}
+
+# ------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------
 
@@ -141,6 +253,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     # The repairs would time the nets that they change without any wire
     # (EST-0027), and so gave a buf_1 400 um of load. Those nets are
     # estimated from placement, and every other net keeps its extraction.
+    set ::eco_free {}
+    buffer_rule_misses $report
     est::set_parasitics_src placement
     global_route -start_incremental
     set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
@@ -156,7 +270,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            && [dict get $masters $name] eq [[$inst getMaster] getName] && $name ni $::eco_free} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -174,7 +288,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file [build_path 6_eco_congestion.rpt]
+    global_route -end_incremental -allow_congestion
     global_connect
     puts $report [format "round %d: %d nets routed again" $round [llength $changed]]
     flush $report

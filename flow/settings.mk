@@ -210,6 +210,11 @@ export ECO_CAP_MARGIN     = 20
 export ECO_SETUP_MARGIN   = 0.05
 export ECO_HOLD_MARGIN    = 0.05
 export ECO_ANTENNA_ROUNDS = 4
+# A net whose routed wire breaks a slew or load limit gets one buffer
+# where the wire shows the fault (flow/eco.tcl), driving the loads
+# within the radius (um) of the pin over its limit.
+export ECO_PIN_BUFFER     = sg13g2_buf_8
+export ECO_PIN_RADIUS     = 40
 
 # ------------------------------------------------------------------
 # Fill
