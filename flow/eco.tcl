@@ -254,9 +254,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     # (EST-0027), and so gave a buf_1 400 um of load. Those nets are
     # estimated from placement, and every other net keeps its extraction.
     set ::eco_free {}
-    buffer_rule_misses $report
+    # The incremental route tracks only what changes after it starts: the
+    # buffers at the rule misses went in ahead of it in a trial on R15,
+    # and two of their nets were never routed (opens in LVS).
     est::set_parasitics_src placement
     global_route -start_incremental
+    buffer_rule_misses $report
     set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -316,7 +319,27 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     }
 }
 
+# A signal net with pins on two or more cells and no wire was left out
+# of routing, which neither the router nor the antenna check reports.
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 set antenna_nets [check_antennas -report_file [build_path 6_eco_antennas.rpt]]
+set unrouted [unrouted_nets]
+puts $report [format "%-24s %10d" "unrouted nets" [llength $unrouted]]
+if {[llength $unrouted]} {
+    close $report
+    error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+}
 set markers 0
 if {[file exists [build_path 6_eco_drc.rpt]]} {
     set markers [regexp -all {violation type} [exec cat [build_path 6_eco_drc.rpt]]]
