@@ -136,7 +136,9 @@ proc extract_routed {name} {
 #   - a load over its slew limit, with the driver within its own, gets
 #     it halfway along, driving the loads within ECO_PIN_RADIUS of it;
 #   - a tie cell's load over its limit gets the tie moved beside it.
-# Nets of the clock tree are left to the tree.
+# Nets of the clock tree are left to the tree. A new net's name differs
+# from its buffer's: given one name, the SPEF held a net and a cell
+# under it, and sign-off found those nets without parasitics.
 proc rule_miss_pins {} {
     utl::redirectStringBegin
     report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -201,7 +203,7 @@ proc buffer_rule_misses {stream} {
     foreach driver $at_driver {
         lassign [iterm_point $driver] x y
         insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets [[$driver getNet] getName]] \
-            -location [list $x $y] -buffer_name eco_rule -net_name eco_rule
+            -location [list $x $y] -buffer_name eco_rule -net_name eco_rule_net
         incr added
         puts $stream [format "  buffer at driver %s" [sta_pin_name $driver]]
     }
@@ -224,12 +226,51 @@ proc buffer_rule_misses {stream} {
             }
             insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets [$net getName]] -load_pins $loads \
                 -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-                -buffer_name eco_rule -net_name eco_rule
+                -buffer_name eco_rule -net_name eco_rule_net
             incr added
             puts $stream [format "  buffer halfway to %s, %d loads" [sta_pin_name $iterm] [llength $loads]]
         }
     }
     puts $stream [format "rule misses: %d pins, %d buffers added, %d ties moved" [llength $missing] $added $moved]
+    flush $stream
+}
+
+# ------------------------------------------------------------------
+# Buffers on failing paths
+# ------------------------------------------------------------------
+
+# A net that goes round an SRAM is far longer once routed than its
+# placement estimate: on R16's worst path (u_regs/valid_shift[0] to
+# u_fft/u_peak/peak_valid, -0.298 ns at slow) the nets across
+# u_fft_bank2 extracted at 0.24 to 0.32 pF where placement gave 0.06 to
+# 0.09 pF. repair_timing estimates a net that it changes from placement,
+# so after one buffer resized it judged that path met and stopped. Each
+# buffer on a failing path whose output slew on the extracted wires is
+# over ECO_SIZE_SLEW is therefore given ECO_SIZE_BUFFER first, from the
+# extracted figures alone.
+proc size_slow_buffers {stream} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $::env(ECO_SIZE_PATHS) \
+                      -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            if {[get_property $pin slew_max] < $::env(ECO_SIZE_SLEW)} continue
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive]
+                || $drive >= [regsub {^sg13g2_buf_} $::env(ECO_SIZE_BUFFER) ""]} continue
+            set inst [sta::sta_to_db_inst $cell]
+            if {[$inst getName] in $sized} continue
+            set slew [get_property $pin slew_max]
+            replace_cell $cell $::env(ECO_SIZE_BUFFER)
+            lappend sized [$inst getName]
+            lappend ::eco_free [$inst getName]
+            puts $stream [format "  %s %s to %s, output slew %.3f ns" [get_full_name $cell] $master \
+                $::env(ECO_SIZE_BUFFER) $slew]
+        }
+    }
+    puts $stream [format "buffers on failing paths sized: %d" [llength $sized]]
     flush $stream
 }
 
@@ -259,6 +300,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && (![timing_met] || $antenna_ne
     # and two of their nets were never routed (opens in LVS).
     est::set_parasitics_src placement
     global_route -start_incremental
+    size_slow_buffers $report
     buffer_rule_misses $report
     set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose

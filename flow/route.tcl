@@ -64,8 +64,9 @@ repair_hold_between_clocks $::env(CTS_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
 improve_placement_around_clocks
-set rerouted [route_globally -end_incremental -allow_congestion \
-    -congestion_report_file [build_path 6_route_congestion.rpt]]
+# The incremental route takes no report file: given one, it wrote
+# files under unreadable names in the working folder.
+set rerouted [route_globally -end_incremental -allow_congestion]
 if {$rerouted >= 0} { set overflow $rerouted }
 estimate_parasitics -global_routing
 

@@ -215,6 +215,11 @@ export ECO_ANTENNA_ROUNDS = 4
 # within the radius (um) of the pin over its limit.
 export ECO_PIN_BUFFER     = sg13g2_buf_8
 export ECO_PIN_RADIUS     = 40
+# Buffers on the worst ECO_SIZE_PATHS failing paths whose output slew is
+# over ECO_SIZE_SLEW (ns) on the extracted wires get ECO_SIZE_BUFFER.
+export ECO_SIZE_PATHS     = 100
+export ECO_SIZE_SLEW      = 0.25
+export ECO_SIZE_BUFFER    = sg13g2_buf_8
 
 # ------------------------------------------------------------------
 # Fill

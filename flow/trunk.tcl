@@ -153,6 +153,9 @@ proc sink_groups {net} {
 # others and with 16 sinks on one buffer, so their sinks are split here
 # into groups of at most CTS_CLUSTER_SIZE within CTS_CLUSTER_DIAMETER,
 # each behind a leaf buffer, by halving the longer side at the median.
+# The port branches keep the builder's tree: their registers spread over
+# most of the die, and with leaf groups they lay 0.133 ns apart after the
+# tree (R15) against 0.063 ns without, no buffer above fanout 8.
 proc leaf_groups {iterms} {
     set points [lmap iterm $iterms { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
     set xs [lmap point $points { lindex $point 1 }]
@@ -210,7 +213,7 @@ proc grow_branches {prefix driver_net start_x start_y} {
                 $iterm connect $tap_net
                 dict set ::branch_of [[$iterm getInst] getName] $name
             }
-            if {[llength $iterms] < $::env(CTS_LEAF_BELOW) && [llength $iterms] > 1} {
+            if {[llength $iterms] < $::env(CTS_LEAF_BELOW) && [llength $iterms] > 1 && ![string match */port_* $name]} {
                 puts "branch $name: [add_leaves $name $tap_net $iterms] leaf buffers"
             }
             lappend ::tree_nets [$tap_net getName]
