@@ -15,10 +15,11 @@ edge of each copy, the power straps on TopMetal2, the tag router at the west
 end of the row, the tag receiver at the east end and the ring master at both
 ends.
 
-The figures in these notes come from run R15, the final routed macro, which
-has the outline and pins of the earlier runs. Its sign-off run meets setup
-and hold, and the items it leaves open are listed in section 9. Each
-measured figure names its run.
+The figures in these notes come from run R19, the final routed macro, which
+was built with the flow of commit afafad2 and has the outline and pins of the
+earlier runs. Its sign-off run meets setup and hold, and the items that
+remain open for integration are listed in section 9. Each measured figure
+names its run.
 
 
 1 Placement and pins
@@ -32,10 +33,10 @@ into ``build/tsync/views``, and ``make gds`` writes the layout to
 ``build/tsync/6_final.gds``. ``make handoff`` builds both and packs them with
 the pin order into ``build/tsync/handoff/``, under the names of Table 1. Its
 ``manifest.txt`` lists each file with the make target that wrote it and its
-SHA-256 checksum. The package of R15 was written at commit b617aa6, whose
-flow is R15's, and holds 12 files.
+SHA-256 checksum. The package of R19 has not been written yet, and
+``make handoff`` writes it.
 
-The repository holds the LEF and the three Liberty models of R15 in
+The repository holds the LEF and the three Liberty models of R19 in
 ``views/``, beside the pin order. ``make views-commit`` copies them from the
 build, and every sign-off run compares them with the views rebuilt from the
 database and fails where they differ.
@@ -128,7 +129,7 @@ all pins, and the document choshi-TSYNC Pin Order describes it.
      - 1
      - 369.18
 
-The abutment check (``make abutment``) placed two copies of R15 from the LEF
+The abutment check (``make abutment``) placed two copies of R19 from the LEF
 and found no gap between any of the 68 pin pairs.
 
 At the ends of the row, the tag router drives the west tag pins of copy 0 and
@@ -197,7 +198,7 @@ the SDC, and reports the late arrival with the 5% OCV derate. It gives the
 same figures in both modes. Table 4 gives both for clk_core and Table 5 for
 clk_ring, at the rising edge.
 
-.. list-table:: Table 4. clk_core latency inside one copy, run R15 (ns)
+.. list-table:: Table 4. clk_core latency inside one copy, run R19 (ns)
    :header-rows: 1
    :widths: 13 12 12 19 19 12 13
 
@@ -209,28 +210,28 @@ clk_ring, at the rising edge.
      - Skew
      - Run
    * - slow
-     - 1.457
-     - 1.848
-     - 1.662 to 2.072
-     - 1.755 to 1.936
-     - 0.410
-     - R15
+     - 1.482
+     - 1.837
+     - 1.688 to 2.061
+     - 1.807 to 1.856
+     - 0.372
+     - R19
    * - typical
-     - 0.928
-     - 1.185
-     - 1.052 to 1.322
-     - 1.119 to 1.224
-     - 0.270
-     - R15
+     - 0.941
+     - 1.186
+     - 1.066 to 1.324
+     - 1.153 to 1.184
+     - 0.258
+     - R19
    * - fast
-     - 0.646
-     - 0.819
-     - 0.724 to 0.906
-     - 0.772 to 0.836
-     - 0.182
-     - R15
+     - 0.652
+     - 0.821
+     - 0.730 to 0.908
+     - 0.792 to 0.820
+     - 0.177
+     - R19
 
-.. list-table:: Table 5. clk_ring latency inside one copy, run R15 (ns)
+.. list-table:: Table 5. clk_ring latency inside one copy, run R19 (ns)
    :header-rows: 1
    :widths: 16 18 18 34 14
 
@@ -240,28 +241,29 @@ clk_ring, at the rising edge.
      - Clock check, all clock pins
      - Run
    * - slow
-     - 1.259
-     - 1.311
-     - 1.421 to 1.475
-     - R15
+     - 1.245
+     - 1.308
+     - 1.408 to 1.474
+     - R19
    * - typical
-     - 0.805
-     - 0.840
-     - 0.902 to 0.938
-     - R15
+     - 0.792
+     - 0.835
+     - 0.889 to 0.934
+     - R19
    * - fast
-     - 0.560
-     - 0.587
-     - 0.620 to 0.648
-     - R15
+     - 0.550
+     - 0.582
+     - 0.610 to 0.643
+     - R19
 
 The specification's limits for clk_core inside a copy are an insertion delay
 of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns, both read
-from the clock check, and R15 meets both. The specification also requires
+from the clock check, and R19 meets both. The specification also requires
 the 113 port registers to lie within 0.1 ns of one another at every corner.
-Their spread, the width of the port-register column of Table 4, misses that
-limit at slow and typical (section 9). The worst slew on the clock paths is
-0.236 ns (clk_core at slow), against the clock check's limit of 1.0 ns.
+Their spread, the width of the port-register column of Table 4, is at most
+0.048 ns (slow) and meets that limit at every corner in both modes. The worst
+slew on the clock paths is 0.233 ns (clk_core at slow), against the clock
+check's limit of 1.0 ns.
 
 2.3 Balancing the four copies
 -----------------------------
@@ -302,7 +304,7 @@ the 5% OCV derate is taken off the slack. Table 6 gives the result in
 functional mode. In shift mode the hold slacks are the same, and the setup
 slacks grow with the 50 ns period.
 
-.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R15 (ns)
+.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R19 (ns)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -313,23 +315,23 @@ slacks grow with the 50 ns period.
      - Hold, fast
      - Run
    * - tag
-     - 5.769
-     - 0.728
-     - 7.440
-     - 0.248
-     - R15
+     - 5.433
+     - 0.913
+     - 7.284
+     - 0.308
+     - R19
    * - scan
-     - 6.610
-     - 1.092
-     - 7.705
-     - 0.411
-     - R15
+     - 6.164
+     - 1.543
+     - 7.505
+     - 0.620
+     - R19
    * - ring
-     - 33.882
-     - 1.901
-     - 37.586
-     - 0.641
-     - R15
+     - 33.775
+     - 1.941
+     - 37.483
+     - 0.725
+     - R19
 
 The slacks contain the spread of the port registers (section 2.2), because
 each port arc of the models carries the latency of its own register. The
@@ -393,10 +395,10 @@ The VDD and VSS pins are the TopMetal1 straps of the macro's grid. They run
 north to south across the full height, 2.20 um wide at a pitch of 75.60 um
 for each net, with each VSS strap 37.80 um west of a VDD strap. Four shorter
 VSS shapes on TopMetal1 belong to the pin as well. The macro has no ring and
-no shape on TopMetal2. Table 8 gives the positions in the LEF of R15,
+no shape on TopMetal2. Table 8 gives the positions in the LEF of R19,
 counted eastwards from the west edge to the centre of each strap.
 
-.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R15
+.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R19
    :header-rows: 1
    :widths: 10 10 36 14 30
 
@@ -474,7 +476,7 @@ TopMetal1 pins, and it skips every TopMetal1 piece narrower than 1.9 um.
 
 The 1.64 um shape at x = 1,490.22 um crosses the VSS straps at 975 um and
 1,075 um, but it carries no feed point, so the chip need not place a TopVia2
-there. The IR analysis of R15 ran with the 250 VSS points and no feed on
+there. The IR analysis of R19 ran with the 250 VSS points and no feed on
 that shape. Straps at another offset or pitch give other feed points, and
 the drop has not been analysed for them. The TopMetal1 pins also reach the
 north and south edges, but the analysis assumes no feed there.
@@ -493,15 +495,14 @@ TopMetal2 (section 8), so the chip's DRC decides TM2.bR over the row.
 The specification's limit of 3% per rail covers the whole static drop from
 the chip's supply to the cells. The chip's drop up to the feed points and the
 macro's drop from them add, so the limit is shared. These notes give the
-macro 0.5% per rail, about two and a half times its drop in R15, to leave
-room for a new placement and for the estimate in its power. The chip keeps
-2.5% per rail from its supply pins to the feed points, including the TopMetal2
-straps and the TopVia2 at the crossings. Table 10 gives the shares at
-1.20 V against the drop of R15. The macro's own sign-off still judges its
-drop against the full 3%, so the shares of Table 10 are the ones the chip
-plans with.
+macro 0.5% per rail, about two and a half times the drop measured in R19,
+to leave room for a new placement and for the estimate in its power. The chip
+keeps 2.5% per rail from its supply pins to the feed points, including the
+TopMetal2 straps and the TopVia2 at the crossings. Table 10 gives the shares
+at 1.20 V. The macro's own sign-off judges its drop against the full 3%, so
+the shares of Table 10 are the ones the chip plans with.
 
-.. list-table:: Table 10. IR-drop budget per rail, measured in run R15
+.. list-table:: Table 10. IR-drop budget per rail, run R19
    :header-rows: 1
    :widths: 12 18 34 28 8
 
@@ -513,8 +514,8 @@ plans with.
    * - Macro
      - 0.5% (6 mV)
      - feed points to the cells
-     - VDD 0.19% (2.32 mV), VSS 0.20% (2.37 mV), at 34.67 mW
-     - R15
+     - 0.19% on VDD (2.34 mV) and 0.19% on VSS (2.29 mV), at 34.99 mW
+     - R19
    * - Chip
      - 2.5% (30 mV)
      - supply pins to the feed points
@@ -527,11 +528,11 @@ plans with.
      -
 
 The sign-off command analysed the macro's drop statically, with ideal
-supplies at the feed points of Table 9. The power of 34.67 mW is that of the
+supplies at the feed points of Table 9. The power of 34.99 mW is that of the
 testbench workload in functional mode at the typical corner. Its activity
 comes from a run without cell delays, which leaves out glitch power, so the
-power and the drop are estimates. At 1.20 V the power comes to about 29 mA per
-copy and 116 mA for the row.
+power and the drop are estimates. At 1.20 V the power of R19 comes to about
+29 mA per copy and 117 mA for the row.
 
 
 5 Scan
@@ -549,7 +550,7 @@ port branch of the tree, so the hop between copies stays within one clock. A
 lockup latch sits inside the copy wherever a chain passes between clk_core
 and clk_ring flip-flops. Table 11 gives the chain lengths.
 
-.. list-table:: Table 11. Scan chains, run R15
+.. list-table:: Table 11. Scan chains, run R19 (placement of R14)
    :header-rows: 1
    :widths: 12 22 22 26 18
 
@@ -562,24 +563,24 @@ and clk_ring flip-flops. Table 11 gives the chain lengths.
      - 764
      - 2
      - 3,056
-     - R15
+     - R19
    * - 1
      - 765
      - 0
      - 3,060
-     - R15
+     - R19
    * - 2
      - 765
      - 2
      - 3,060
-     - R15
+     - R19
    * - 3
      - 765
      - 2
      - 3,060
-     - R15
+     - R19
 
-The chains are stitched at placement, and R15 takes its placement from run
+The chains are stitched at placement, and R19 takes its placement from run
 R14, whose scan report gives these lengths. The longest chain sets the load
 of the row at 3,060 shift cycles (153 us at 50 ns).
 
@@ -631,14 +632,14 @@ A pattern is applied in three steps.
 #. Unload. ``scan_en`` rises to 1 and the captured state is shifted out while
    the next pattern is shifted in.
 
-The scan simulation (``make scan-sim``) ran on the placed database of R15,
-whose chains are those of Table 11, and ended SCAN PASS. It simulates one
-copy, not the row. It applied these three steps to three random patterns
-with all four synchronizer flip-flops loaded with 1, and in each pattern all
-3,059 unloaded bits matched the prediction with no flip-flop reset. With 0
-loaded into either flip-flop of the core reset synchronizer, the capture
-cleared all 537 clk_core flip-flops that the synchronized reset reaches. A 0
-in the ring reset synchronizer was not simulated.
+The scan simulation (``make scan-sim``) ran on the placed database of R19,
+which is the placement of R14, so its chains are those of Table 11. It ended
+SCAN PASS. It simulates one copy, not the row. It applied these three steps to three random
+patterns with all four synchronizer flip-flops loaded with 1, and in each
+pattern all 3,059 unloaded bits matched the prediction with no flip-flop
+reset. With 0 loaded into either flip-flop of the core reset synchronizer, the
+capture cleared all 537 clk_core flip-flops that the synchronized reset
+reaches. A 0 in the ring reset synchronizer was not simulated.
 
 
 6 Resets and start-up
@@ -779,13 +780,13 @@ what it leaves to the chip.
    * - Metal1 to Metal5
      - signals and grid of the macro, obstructed in the LEF over the whole
        outline
-     - LEF of R15
+     - LEF of R19
    * - TopMetal1
      - supply pins of the macro, obstructed elsewhere over the outline
-     - LEF of R15
+     - LEF of R19
    * - TopMetal2
      - free for the chip, no shape of the macro
-     - ``make topmetal2`` on the GDS and database of R15
+     - ``make topmetal2`` on the GDS and database of R19
 
 The copies abut with no gap and need no halo between them. The macro keeps
 its standard cells 7.68 um inside its east and west edges and 7.56 um inside
@@ -793,61 +794,56 @@ its north and south edges, and the SRAM keep-outs lie inside the outline. The
 chip therefore needs no placement halo for the macro's sake, and its router
 keeps its own spacing to the outline through the LEF obstructions.
 
-Routing of the macro does come close to its edges. In the layout of R15,
-Metal2 comes within 2.78 um of the west edge and 3.74 um of the east edge,
-Metal4 within 0.86 um and Metal5 within 0.82 um of the west edge, and the
-Metal3 pins with their wires touch both edges. At each of the three seams of
-the row these shapes of two copies face one another with no obstruction
+Routing of the macro does come close to its edges. In the GDS of R19, taking
+each layer's bounding box over the whole layout, Metal2 comes within 0.85 um
+of the west edge and 4.22 um of the east edge, Metal4 within 0.85 um and
+8.54 um, and Metal5 within 0.82 um and 8.50 um. The Metal3 pins with their wires touch both edges. At each of the three seams
+of the row these shapes of two copies face one another with no obstruction
 between them. No DRC of abutted copies has been run, so the chip's DRC of the
 row must cover the seams.
 
-The macro holds no metal fill, and no density check has been run on R15.
-The sign-off DRC of R15 checked the seven SRAMs as black boxes. TopMetal1
-covers about 6% of the outline and TopMetal2 none. The kit's minimum global
-densities (35% on Metal1 to Metal5, 25% on TopMetal1 and TopMetal2) are
-therefore judged on the chip, whose fill must cover the macro or whose totals
-must meet them without it.
+The macro holds no metal fill, and no density check has been run on R19.
+The sign-off DRC of R19 checked the seven SRAMs as black boxes. In the LEF
+of R19, TopMetal1 covers about 6% of the outline and TopMetal2 none. The
+kit's minimum global densities (35% on Metal1 to Metal5, 25% on TopMetal1 and
+TopMetal2) are therefore judged on the chip, whose fill must cover the macro
+or whose totals must meet them without it.
 
 
 9 Open items
 ============
 
-R15 is not signed off. Its sign-off run meets setup at the slow corner
-(+0.652 ns) and hold at the fast corner (+0.063 ns) in both modes. The misses
-that remain stand in ``signoff/pending`` with their figures, two from the
-sign-off run and one from the clock check. Table 16 lists them with their
-effect on integration. The outline, the pins and the supply pins are fixed
-with the RTL, so no repair changes them. A repair of the slew and
-capacitance misses needs a new placement, and a new run would renew the
-Liberty models and Tables 4 to 6.
+The sign-off run of R19 meets setup at the slow corner (+0.362 ns) and hold
+at the fast corner (+0.047 ns), and ended SIGNOFF PASS. The project's own
+checks all passed, and ``signoff/pending`` is empty. The outline, the pins and the supply pins
+are fixed with the RTL, so no repair changes them. A new run would renew the
+Liberty models and Tables 4 to 6. Table 16 lists what remains open for
+integration.
 
-.. list-table:: Table 16. Open items of run R15
+.. list-table:: Table 16. Open items of run R19
    :header-rows: 1
    :widths: 26 30 44
 
    * - Item
-     - Figure in R15
+     - State in R19
      - Effect on integration
-   * - ``tsync:electrical:slew/*``
-     - 14 pins over at slow (3 at typical and fast), worst
-       ``u_fft/u_fft_bank3/u_macro/B_DIN[11]`` at 1.073 ns against the
-       SRAM's 0.595 ns
-     - Internal to the macro, mostly long nets into SRAM input pins. No port
-       pin is among them, so the chip's nets are not affected. At the SRAM
-       pins the slew lies beyond the range their models are characterized
-       for, so the accuracy of the timing there and the reliability of those
-       pins are open.
-   * - ``tsync:electrical:capacitance/*``
-     - 2 pins over at every corner, ``u_fft/u_twiddle/u_macro/A_DOUT[12]``
-       and ``[13]`` at 163.5 fF and 159 fF against the SRAM's 64 fF at slow
-     - Internal to the macro, two twiddle-table outputs that drive capture
-       registers 150 um south. The chip's nets are not affected. The output
-       delay of those pins is read beyond their characterized load, so its
-       accuracy and the reliability of the pins are open.
-   * - ``clock_port_spread``
-     - port registers 0.182 ns apart at slow, 0.105 ns at typical and
-       0.064 ns at fast, against 0.1 ns (``make clock-check``, both modes)
-     - The spread is taken from the hop slack of Table 6, so it leaves the
-       chip less of the hop's hold margin for the skew and OCV between
-       neighbouring copies (section 2.3). With the spread included, the
-       abutment check gives +0.248 ns on the tag hop at fast.
+   * - Strict antenna deck
+     - not run
+     - The chip's antenna check with the strict deck must cover the nets of
+       the macro.
+   * - DRC of abutted copies
+     - not run
+     - The chip's DRC of the row must cover the three seams (section 8).
+   * - Density and fill
+     - density not checked, no metal fill in the macro
+     - The chip's fill must cover the macro, or the chip's totals must meet
+       the kit's minimum densities without it (section 8).
+   * - SRAMs in the sign-off DRC
+     - checked as black boxes
+     - The chip's DRC must cover the inside of the SRAMs, with the kit's SRAM
+       layouts merged.
+   * - Buffers at rule misses
+     - placed 25 to 673 um from their drivers, because the rows near many
+       drivers are full
+     - Internal to the macro. Every net met its slew and capacitance limits
+       once extracted, and the timing of the views includes these wires.

@@ -180,15 +180,44 @@ router's markers.
      - 318 (R14's placement)
      - 0
      - not recorded
+   * - R17
+     - 2026-12-26
+     - repair stage with rule-miss buffers on R15's routed database; sign-off
+     - +0.635
+     - 0.000
+     - +0.180 (fast +0.062)
+     - 318 (R14's placement)
+     - 0
+     - 506,430
+   * - R18
+     - 2026-12-26
+     - global route (stopped), peak search moved north of u_fft_bank2
+     - -3.064 (global route)
+     - -244.752 (global route)
+     - +0.113 (global route, fast +0.013)
+     - 1,891 (global route)
+     - n/a
+     - 515,124 (tree)
+   * - R19
+     - 2026-12-26
+     - R16's tree routed again, repair stage with sized buffers; sign-off
+     - +0.362
+     - 0.000
+     - +0.175 (fast +0.047)
+     - 318 (R14's placement)
+     - 0
+     - see ``r17_r19_repair_and_ports.rst``
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
 ``r8_routed.rst``, ``r9_r11_ports_and_sign_off.rst``,
-``r10_parasitic_correlation.rst`` and ``r11b_r15_closure.rst``. The sign-off
-command's figures of R10 are in ``signoff.csv``.
+``r10_parasitic_correlation.rst``, ``r11b_r15_closure.rst`` and
+``r17_r19_repair_and_ports.rst``. The sign-off
+command's recorded figures are in ``signoff.csv``.
 Overflow of R5 is not given because the tree stage does not route. R9's
 figures are those at the end of the tree stage, with placement parasitics,
 and its overflow is the global route's before repair. R7 is
 R4 again with the SDC of commit 920a1c4 (R6 says why), and its floorplan
 check passed. From R12 on, the tree-stage figures are on the placement
-estimate at the end of the tree stage.
+estimate at the end of the tree stage. R18's overflow is
+the routing stage's global route, since the run stopped there.

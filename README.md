@@ -10,38 +10,37 @@ register ring on its own 25 MHz clock configures the macro. Four copies abut in
 a row on the chip, one per remote link. The design has one butterfly lane
 (`LANES = 1`), about 32,000 cells and seven SRAMs.
 
-![Routed macro, one lane (run R15)](runs/final_routed.png)
+![Routed macro, one lane (run R19)](runs/final_routed.png)
 
 ## Targets and results
 
 The specification's targets against what the runs measured. A run name points
 to its record in `runs/`, and each figure names the commit whose flow made it.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns of setup
-uncertainty unless a corner is named. R15 was built by the flow of commit
-0743bb2, and its last `make signoff` ran at commit 8d1632e, whose flow is the
-same.
+uncertainty unless a corner is named. R19 was built by the flow of commit
+afafad2 and signed off at commit 2363f15, whose flow is the same.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload, 8d1632e |
-| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload, 8d1632e |
-| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload, 8d1632e |
-| Outline | 1,882,300 um2 | 1,676.64 x 1,122.66 um (1,882,276 um2) | R15, 8d1632e |
-| Starting utilization | 52% | 51.6% | R15 floorplan, 8d1632e |
-| Setup at slow, routed and extracted, both modes | met | +0.652 ns | R15, sign-off, 8d1632e |
-| Hold at fast, both modes | met | +0.063 ns | R15, sign-off, 8d1632e |
-| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | fanout met; 14 slew misses, most at SRAM inputs, and 2 capacitance misses at the twiddle table's outputs | R15, sign-off, 8d1632e |
-| Clock insertion delay at slow | 2.7 ns | 2.072 ns, late with the 5% OCV derate | R15, clock check, 8d1632e |
-| Clock skew | 0.6 ns | 0.410 ns (0.270 typical, 0.182 fast) | R15, clock check, 8d1632e |
-| Port registers within | 0.1 ns | 0.182 ns (0.105 typical, 0.064 fast), missed | R15, clock check, 8d1632e |
-| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner | R15, clock check, 8d1632e |
-| Hold buffers | under 8% of cell area | 1.81% | R15, hold-share, 8d1632e |
-| Global-route overflow, router markers, antenna nets | 0 | 28 (cleared by the detailed router), 0, 0 | R15, 0743bb2 |
-| Static IR drop per rail | 3% (0.5% the macro's share) | 0.19% on VDD, 0.20% on VSS (34.7 mW) | R15, sign-off, 8d1632e |
-| Liberty models against extracted timing | 100 ps | worst 50 ps, at slow | R15, liberty-compare, 8d1632e |
-| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.248 ns at fast | R15, abutment, 8d1632e |
+| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload, 2363f15 |
+| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload, 2363f15 |
+| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload, 2363f15 |
+| Outline | 1,882,300 um2 | 1,676.64 x 1,122.66 um (1,882,276 um2) | R19, afafad2 |
+| Starting utilization | 52% | 51.6% | R19 floorplan, afafad2 |
+| Setup at slow, routed and extracted, both modes | met | +0.362 ns | R19, sign-off, 2363f15 |
+| Hold at fast, both modes | met | +0.047 ns | R19, sign-off, 2363f15 |
+| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | met | R19, sign-off, 2363f15 |
+| Clock insertion delay at slow | 2.7 ns | 2.061 ns, late with the 5% OCV derate | R19, clock check, 2363f15 |
+| Clock skew | 0.6 ns | 0.372 ns (0.258 typical, 0.177 fast) | R19, clock check, 2363f15 |
+| Port registers within | 0.1 ns | 0.048 ns (0.031 typical, 0.028 fast) | R19, clock check, 2363f15 |
+| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner, worst 0.233 ns | R19, clock check, 2363f15 |
+| Hold buffers | under 8% of cell area | 1.89% | R19, hold-share, 2363f15 |
+| Global-route overflow, router markers, antenna nets | 0 | 29 (cleared by the detailed router), 0, 0 | R19, afafad2 |
+| Static IR drop per rail | 3% (0.5% the macro's share) | 0.19% on VDD, 0.19% on VSS (35.0 mW) | R19, sign-off, 2363f15 |
+| Liberty models against extracted timing | 100 ps | worst 58 ps, at slow | R19, liberty-compare, 2363f15 |
+| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.308 ns at fast | R19, abutment, 2363f15 |
 
-The figures of R15 rest on parasitics extracted with the platform's nominal
+The figures of R19 rest on parasitics extracted with the platform's nominal
 rules and scaled by 1.12 and 0.88 for the slow and fast corners in the flow,
 and on the kit's own extraction in sign-off.
 
@@ -54,22 +53,17 @@ slow, typical and fast corners, and then runs the project's own checks. The
 command's report is in `build/signoff/tsync/`, the own checks' output in
 `build/checks/`.
 
-On R15 the command passed every check but electrical: setup, hold, clocks,
-DRC, LVS, antenna, routing, IR drop, gate-level simulation, equivalence, the
-comparison with the RTL, crossings, the rebuilt views and the project's
-faults. Electrical fails on 14 slew misses at slow (3 at typical and fast) and
-on 2 capacitance misses, on long nets, most of them at SRAM pins. Of the own checks the
-clock check fails on the port-register spread. Every miss stands in
-`signoff/pending` with its figure: rows keyed `tsync:CHECK:ITEM` for the
-command's checks, and rows without a colon for the own checks. The command's
-main figures are recorded in `runs/signoff.csv`.
+On R19 the command passed every check in both modes at every corner: setup,
+hold, electrical, clocks, DRC, LVS, antenna, routing, IR drop, gate-level
+simulation, equivalence, the comparison with the RTL, crossings, the rebuilt
+views and the project's faults. The run at commit 2363f15 with `--record`
+renewed `runs/signoff.csv` from R19 and ended SIGNOFF PASS, with the record
+check not judged in a recording run. The run before it, at commit 7d5eb68,
+had failed only that check, since the file still held R15's figures. The own
+checks passed as well, and `signoff/pending` is empty. The run records in
+`runs/` give the causes and figures of R17 to R19.
 
-A fresh clone of commit e276f83 with an empty `build/` reproduced R15 under
-`make signoff` in 63 minutes: the same layout reports, SIGNOFF OPEN with
-electrical open, the record check within its bands, and the same own-check
-result (`runs/r11b_r15_closure.rst`, section 9).
-
-The design is not signed off.
+Release 1.0 is the signed-off R19 (choshi-TSYNC Releases, section 1).
 
 ## RTL freeze
 
@@ -140,27 +134,23 @@ Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
 Closed: the full-size RTL and its freeze, the bit-exact model, the testbench
 (nine runs, mutants 29 of 30 and 20 of 20, coverage of 90% or better, run in
 CI) and the internal-net checks, the constraints, the frozen outline and pin
-order, the routed and filled macro of R15 with its GDS and views, setup and
-hold in both modes, the clock insertion delay and skew, the repair stage on
-the routed macro, the scan simulation on R15's placement, and the hand-off
-package (`make handoff`).
+order, the routed and filled macro of R19 with its GDS and views, setup and
+hold in both modes, slew, load and fanout, the clock insertion delay, skew and
+port-register spread, the repair stage on the routed macro, the scan
+simulation on the placement of R14 (which R19 uses), and the hand-off package
+(`make handoff`). `signoff/pending` is empty.
 
-Open, with the figures of R15:
+Open, and known weaknesses:
 
-- Slew and capacitance misses on long nets into SRAM pins and out of the
-  twiddle table (`signoff/pending`). The repair buffers of the last stage find
-  no free site near those pins, and three forms of the repair round were
-  tried. Room reserved beside the SRAM pins at placement is the likely fix.
-- The port registers are 0.182 ns apart at slow against 0.1 ns, because the
-  tag path's edge registers are left to the placer and spread over most of
-  the die. In R16 the port branches kept the tree builder's own tree and the
-  spread fell to 0.046 ns, but one long path from the register file to the
-  peak search then missed setup by 0.298 ns, so R15 stays the macro of
-  record.
-- The incremental global route writes its congestion report under an
-  unreadable file name in the working folder (seen in R15's repair stage).
-  The report named in the script is not written.
 - One mutant survives in the sign-off draw, the FFT clock gate's enable stuck
   at 1. No port-level test can see it, and the sign-off bench may not reach
   inside the design, so the internal-net checks of `make internal-checks`
   catch it (and a lost reset on the offset-write pulse) instead.
+- The repair stage's buffers at slew and load misses do not all stand where
+  the stage puts them. The rows by many drivers are full, and in R19 the 18
+  such buffers were legalized 25 to 673 um from their drivers. Every net met
+  its limits once extracted again, which the stage checks.
+- The strict antenna deck, a DRC of abutted copies and the density rules have
+  not been run. The sign-off DRC checks the SRAMs as black boxes.
+- The locked limits plan 62,000 cells, twice the specification's size of about
+  31,000 standard cells, so the size check does not hold the design to it.
