@@ -170,8 +170,10 @@ proc buffer_rule_misses {stream} {
         lappend missing [sta::sta_to_db_pin [get_pins $name]]
     }
 
-    # The plan is made on the nets as they stand, before any buffer goes in.
-    set at_driver {}
+    # The plan is made on the nets as they stand, before any buffer goes
+    # in, and is kept in order of pin names: ordered by object handles it
+    # changed from run to run, and so did the macro.
+    set at_driver [dict create]
     set halfway [dict create]
     set moved 0
     foreach iterm $missing {
@@ -192,15 +194,15 @@ proc buffer_rule_misses {stream} {
             incr moved
             puts $stream [format "  tie %s moved to %s" [$tie getName] [sta_pin_name $iterm]]
         } elseif {[$iterm isOutputSignal]} {
-            lappend at_driver $driver
+            dict set at_driver [sta_pin_name $driver] $driver
         } else {
             dict lappend halfway $driver $iterm
         }
     }
-    set at_driver [lsort -unique $at_driver]
 
     set added 0
-    foreach driver $at_driver {
+    foreach name [lsort [dict keys $at_driver]] {
+        set driver [dict get $at_driver $name]
         lassign [iterm_point $driver] x y
         insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets [[$driver getNet] getName]] \
             -location [list $x $y] -buffer_name eco_rule -net_name eco_rule_net
@@ -208,7 +210,7 @@ proc buffer_rule_misses {stream} {
         puts $stream [format "  buffer at driver %s" [sta_pin_name $driver]]
     }
     dict for {driver iterms} $halfway {
-        if {$driver in $at_driver} continue
+        if {[dict exists $at_driver [sta_pin_name $driver]]} continue
         lassign [iterm_point $driver] driver_x driver_y
         set covered {}
         foreach iterm $iterms {
