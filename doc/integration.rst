@@ -15,8 +15,8 @@ edge of each copy, the power straps on TopMetal2, the tag router at the west
 end of the row, the tag receiver at the east end and the ring master at both
 ends.
 
-The figures in these notes come from run R19, the final routed macro, which
-was built with the flow of commit afafad2 and has the outline and pins of the
+The figures in these notes come from run R20, the final routed macro, which
+was built with the flow of commit bdaee15 and has the outline and pins of the
 earlier runs. Its sign-off run meets setup and hold, and the items that
 remain open for integration are listed in section 9. Each measured figure
 names its run.
@@ -33,10 +33,10 @@ into ``build/tsync/views``, and ``make gds`` writes the layout to
 ``build/tsync/6_final.gds``. ``make handoff`` builds both and packs them with
 the pin order into ``build/tsync/handoff/``, under the names of Table 1. Its
 ``manifest.txt`` lists each file with the make target that wrote it and its
-SHA-256 checksum. The package of R19 has not been written yet, and
-``make handoff`` writes it.
+SHA-256 checksum. The package of R20 was written in a fresh clone of commit
+bdaee15 and holds 12 files.
 
-The repository holds the LEF and the three Liberty models of R19 in
+The repository holds the LEF and the three Liberty models of R20 in
 ``views/``, beside the pin order. ``make views-commit`` copies them from the
 build, and every sign-off run compares them with the views rebuilt from the
 database and fails where they differ.
@@ -129,7 +129,7 @@ all pins, and the document choshi-TSYNC Pin Order describes it.
      - 1
      - 369.18
 
-The abutment check (``make abutment``) placed two copies of R19 from the LEF
+The abutment check (``make abutment``) placed two copies of R20 from the LEF
 and found no gap between any of the 68 pin pairs.
 
 At the ends of the row, the tag router drives the west tag pins of copy 0 and
@@ -198,7 +198,7 @@ the SDC, and reports the late arrival with the 5% OCV derate. It gives the
 same figures in both modes. Table 4 gives both for clk_core and Table 5 for
 clk_ring, at the rising edge.
 
-.. list-table:: Table 4. clk_core latency inside one copy, run R19 (ns)
+.. list-table:: Table 4. clk_core latency inside one copy, run R20 (ns)
    :header-rows: 1
    :widths: 13 12 12 19 19 12 13
 
@@ -214,24 +214,24 @@ clk_ring, at the rising edge.
      - 1.837
      - 1.688 to 2.061
      - 1.807 to 1.856
-     - 0.372
-     - R19
+     - 0.373
+     - R20
    * - typical
      - 0.941
      - 1.186
      - 1.066 to 1.324
      - 1.153 to 1.184
      - 0.258
-     - R19
+     - R20
    * - fast
      - 0.652
      - 0.821
      - 0.730 to 0.908
      - 0.792 to 0.820
      - 0.177
-     - R19
+     - R20
 
-.. list-table:: Table 5. clk_ring latency inside one copy, run R19 (ns)
+.. list-table:: Table 5. clk_ring latency inside one copy, run R20 (ns)
    :header-rows: 1
    :widths: 16 18 18 34 14
 
@@ -244,21 +244,21 @@ clk_ring, at the rising edge.
      - 1.245
      - 1.308
      - 1.408 to 1.474
-     - R19
+     - R20
    * - typical
      - 0.792
      - 0.835
      - 0.889 to 0.934
-     - R19
+     - R20
    * - fast
      - 0.550
      - 0.582
      - 0.610 to 0.643
-     - R19
+     - R20
 
 The specification's limits for clk_core inside a copy are an insertion delay
 of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns, both read
-from the clock check, and R19 meets both. The specification also requires
+from the clock check, and R20 meets both. The specification also requires
 the 113 port registers to lie within 0.1 ns of one another at every corner.
 Their spread, the width of the port-register column of Table 4, is at most
 0.048 ns (slow) and meets that limit at every corner in both modes. The worst
@@ -304,7 +304,7 @@ the 5% OCV derate is taken off the slack. Table 6 gives the result in
 functional mode. In shift mode the hold slacks are the same, and the setup
 slacks grow with the 50 ns period.
 
-.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R19 (ns)
+.. list-table:: Table 6. Hop slack of two abutted copies, functional mode, run R20 (ns)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -319,19 +319,19 @@ slacks grow with the 50 ns period.
      - 0.913
      - 7.284
      - 0.308
-     - R19
+     - R20
    * - scan
-     - 6.164
-     - 1.543
+     - 6.165
+     - 1.542
      - 7.505
      - 0.620
-     - R19
+     - R20
    * - ring
-     - 33.775
-     - 1.941
-     - 37.483
-     - 0.725
-     - R19
+     - 33.787
+     - 1.931
+     - 37.489
+     - 0.719
+     - R20
 
 The slacks contain the spread of the port registers (section 2.2), because
 each port arc of the models carries the latency of its own register. The
@@ -395,10 +395,10 @@ The VDD and VSS pins are the TopMetal1 straps of the macro's grid. They run
 north to south across the full height, 2.20 um wide at a pitch of 75.60 um
 for each net, with each VSS strap 37.80 um west of a VDD strap. Four shorter
 VSS shapes on TopMetal1 belong to the pin as well. The macro has no ring and
-no shape on TopMetal2. Table 8 gives the positions in the LEF of R19,
+no shape on TopMetal2. Table 8 gives the positions in the LEF of R20,
 counted eastwards from the west edge to the centre of each strap.
 
-.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R19
+.. list-table:: Table 8. Supply pins on TopMetal1, LEF of run R20
    :header-rows: 1
    :widths: 10 10 36 14 30
 
@@ -476,7 +476,7 @@ TopMetal1 pins, and it skips every TopMetal1 piece narrower than 1.9 um.
 
 The 1.64 um shape at x = 1,490.22 um crosses the VSS straps at 975 um and
 1,075 um, but it carries no feed point, so the chip need not place a TopVia2
-there. The IR analysis of R19 ran with the 250 VSS points and no feed on
+there. The IR analysis of R20 ran with the 250 VSS points and no feed on
 that shape. Straps at another offset or pitch give other feed points, and
 the drop has not been analysed for them. The TopMetal1 pins also reach the
 north and south edges, but the analysis assumes no feed there.
@@ -495,14 +495,14 @@ TopMetal2 (section 8), so the chip's DRC decides TM2.bR over the row.
 The specification's limit of 3% per rail covers the whole static drop from
 the chip's supply to the cells. The chip's drop up to the feed points and the
 macro's drop from them add, so the limit is shared. These notes give the
-macro 0.5% per rail, about two and a half times the drop measured in R19,
+macro 0.5% per rail, about two and a half times the drop measured in R20,
 to leave room for a new placement and for the estimate in its power. The chip
 keeps 2.5% per rail from its supply pins to the feed points, including the
 TopMetal2 straps and the TopVia2 at the crossings. Table 10 gives the shares
 at 1.20 V. The macro's own sign-off judges its drop against the full 3%, so
 the shares of Table 10 are the ones the chip plans with.
 
-.. list-table:: Table 10. IR-drop budget per rail, run R19
+.. list-table:: Table 10. IR-drop budget per rail, run R20
    :header-rows: 1
    :widths: 12 18 34 28 8
 
@@ -515,7 +515,7 @@ the shares of Table 10 are the ones the chip plans with.
      - 0.5% (6 mV)
      - feed points to the cells
      - 0.19% on VDD (2.34 mV) and 0.19% on VSS (2.29 mV), at 34.99 mW
-     - R19
+     - R20
    * - Chip
      - 2.5% (30 mV)
      - supply pins to the feed points
@@ -531,7 +531,7 @@ The sign-off command analysed the macro's drop statically, with ideal
 supplies at the feed points of Table 9. The power of 34.99 mW is that of the
 testbench workload in functional mode at the typical corner. Its activity
 comes from a run without cell delays, which leaves out glitch power, so the
-power and the drop are estimates. At 1.20 V the power of R19 comes to about
+power and the drop are estimates. At 1.20 V the power of R20 comes to about
 29 mA per copy and 117 mA for the row.
 
 
@@ -550,7 +550,7 @@ port branch of the tree, so the hop between copies stays within one clock. A
 lockup latch sits inside the copy wherever a chain passes between clk_core
 and clk_ring flip-flops. Table 11 gives the chain lengths.
 
-.. list-table:: Table 11. Scan chains, run R19 (placement of R14)
+.. list-table:: Table 11. Scan chains, run R20 (placement of R14)
    :header-rows: 1
    :widths: 12 22 22 26 18
 
@@ -563,24 +563,24 @@ and clk_ring flip-flops. Table 11 gives the chain lengths.
      - 764
      - 2
      - 3,056
-     - R19
+     - R20
    * - 1
      - 765
      - 0
      - 3,060
-     - R19
+     - R20
    * - 2
      - 765
      - 2
      - 3,060
-     - R19
+     - R20
    * - 3
      - 765
      - 2
      - 3,060
-     - R19
+     - R20
 
-The chains are stitched at placement, and R19 takes its placement from run
+The chains are stitched at placement, and R20 takes its placement from run
 R14, whose scan report gives these lengths. The longest chain sets the load
 of the row at 3,060 shift cycles (153 us at 50 ns).
 
@@ -632,7 +632,7 @@ A pattern is applied in three steps.
 #. Unload. ``scan_en`` rises to 1 and the captured state is shifted out while
    the next pattern is shifted in.
 
-The scan simulation (``make scan-sim``) ran on the placed database of R19,
+The scan simulation (``make scan-sim``) ran on the placed database of R20,
 which is the placement of R14, so its chains are those of Table 11. It ended
 SCAN PASS. It simulates one copy, not the row. It applied these three steps to three random
 patterns with all four synchronizer flip-flops loaded with 1, and in each
@@ -780,13 +780,13 @@ what it leaves to the chip.
    * - Metal1 to Metal5
      - signals and grid of the macro, obstructed in the LEF over the whole
        outline
-     - LEF of R19
+     - LEF of R20
    * - TopMetal1
      - supply pins of the macro, obstructed elsewhere over the outline
-     - LEF of R19
+     - LEF of R20
    * - TopMetal2
      - free for the chip, no shape of the macro
-     - ``make topmetal2`` on the GDS and database of R19
+     - ``make topmetal2`` on the GDS and database of R20
 
 The copies abut with no gap and need no halo between them. The macro keeps
 its standard cells 7.68 um inside its east and west edges and 7.56 um inside
@@ -794,7 +794,7 @@ its north and south edges, and the SRAM keep-outs lie inside the outline. The
 chip therefore needs no placement halo for the macro's sake, and its router
 keeps its own spacing to the outline through the LEF obstructions.
 
-Routing of the macro does come close to its edges. In the GDS of R19, taking
+Routing of the macro does come close to its edges. In the GDS of R20, taking
 each layer's bounding box over the whole layout, Metal2 comes within 0.85 um
 of the west edge and 4.22 um of the east edge, Metal4 within 0.85 um and
 8.54 um, and Metal5 within 0.82 um and 8.50 um. The Metal3 pins with their wires touch both edges. At each of the three seams
@@ -802,9 +802,9 @@ of the row these shapes of two copies face one another with no obstruction
 between them. No DRC of abutted copies has been run, so the chip's DRC of the
 row must cover the seams.
 
-The macro holds no metal fill, and no density check has been run on R19.
-The sign-off DRC of R19 checked the seven SRAMs as black boxes. In the LEF
-of R19, TopMetal1 covers about 6% of the outline and TopMetal2 none. The
+The macro holds no metal fill, and no density check has been run on R20.
+The sign-off DRC of R20 checked the seven SRAMs as black boxes. In the LEF
+of R20, TopMetal1 covers about 6% of the outline and TopMetal2 none. The
 kit's minimum global densities (35% on Metal1 to Metal5, 25% on TopMetal1 and
 TopMetal2) are therefore judged on the chip, whose fill must cover the macro
 or whose totals must meet them without it.
@@ -813,19 +813,19 @@ or whose totals must meet them without it.
 9 Open items
 ============
 
-The sign-off run of R19 meets setup at the slow corner (+0.362 ns) and hold
+The sign-off run of R20 meets setup at the slow corner (+0.377 ns) and hold
 at the fast corner (+0.047 ns), and ended SIGNOFF PASS. The project's own
 checks all passed, and ``signoff/pending`` is empty. The outline, the pins and the supply pins
 are fixed with the RTL, so no repair changes them. A new run would renew the
 Liberty models and Tables 4 to 6. Table 16 lists what remains open for
 integration.
 
-.. list-table:: Table 16. Open items of run R19
+.. list-table:: Table 16. Open items of run R20
    :header-rows: 1
    :widths: 26 30 44
 
    * - Item
-     - State in R19
+     - State in R20
      - Effect on integration
    * - Strict antenna deck
      - not run

@@ -9,10 +9,12 @@ choshi-TSYNC Releases
 1 Release 1.0
 =============
 
-Release 1.0 is the routed macro of run R19 with one butterfly lane, on IHP
-SG13G2 at 8.70 ns. It is the commit tagged ``v1.0``. The layout, the timing
-figures and the views below come from that commit's flow, and
-``make signoff`` and ``make handoff`` rebuild all of them from the RTL.
+Release 1.0 is the routed macro of run R20 with one butterfly lane, on IHP
+SG13G2 at 8.70 ns. It is the commit tagged ``v1.0``, whose flow, views and
+constraints are those of commit bdaee15. The commits between them change
+only the README, the documents and the run records. ``make signoff`` and
+``make handoff`` rebuild the layout, the timing figures and the views from
+the RTL.
 
 1.1 Views
 ---------
@@ -80,4 +82,18 @@ and section 1.4 gives the run from a fresh clone.
 1.4 Fresh-clone run
 -------------------
 
-Not yet run.
+A fresh clone of commit bdaee15 with an empty ``build/`` ran ``make signoff``
+and then ``make handoff``. The sign-off took 75 minutes of wall time, part of
+it beside another sign-off run, and the package 42 seconds more. The
+placement, tree, routing, repair and final reports came out identical to
+those of R20 in the build folder, the committed views equalled the rebuilt
+ones, and the own checks gave the same output::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tsync: 31 passed; not applicable: lock, frozen, levels
+    own checks: 0 failed, output in build/checks
+    handoff: 12 files and their checksums in build/tsync/handoff/manifest.txt
+
+The lock check did not apply in the clone, because no locked limits stood
+beside it. In the build folder, where they do, the same commit ended
+SIGNOFF PASS with 32 checks passed, the lock among them.

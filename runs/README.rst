@@ -206,7 +206,16 @@ router's markers.
      - +0.175 (fast +0.047)
      - 318 (R14's placement)
      - 0
-     - see ``r17_r19_repair_and_ports.rst``
+     - 507,080
+   * - R20
+     - 2026-12-26
+     - R19's routed database, repair in a fixed order; sign-off, fresh clone
+     - +0.377
+     - 0.000
+     - +0.175 (fast +0.047)
+     - 318 (R14's placement)
+     - 0
+     - 507,080
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,

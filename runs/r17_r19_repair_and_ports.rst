@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. r17_r19_repair_and_ports.rst    rule-miss buffers, port branches, R17 to R19
+.. r17_r19_repair_and_ports.rst    rule-miss buffers, port branches, R17 to R20
 .. ------------------------------------------------------------------
 
 =================================================================
-R17 to R19. Buffers at the rule misses, and the port branches
+R17 to R20. Buffers at the rule misses, and the port branches
 =================================================================
 
 R15 left two misses: the sign-off command's electrical check (14 slew and
@@ -19,7 +19,7 @@ folder unless a sign-off run is named.
 
 The repair stage extracts the routed wires and runs ``repair_design``,
 which finds each slew and load miss on the extracted wires. It plans its
-buffers on straight wires with the platform's wire values, though, and
+buffers on straight wires with the flow's own wire values, though, and
 judges the result on that estimate. On R15 it judged 14 of its misses
 mended that were still over once routed again. The nets of R16's worst
 path show the size of the gap: read from R16's final database, the nets
@@ -197,3 +197,37 @@ at commit 2363f15 renewed ``signoff.csv`` from R19::
 
 The own checks passed again in that run, and ``make scan-sim`` on R19's
 placement ended SCAN PASS.
+
+6. R20. The same repair in a fixed order
+========================================
+
+A fresh clone of commit c2e17f8, built with an empty ``build/``, gave the
+same placement, tree and routing reports as R19, but its repair stage came
+out otherwise::
+
+    check  corner     wns ns       tns ns
+    setup  slow        0.389        0.000
+
+against +0.362 ns in R19. The stage put its buffers at drivers in the order
+of a list sorted by object handles, which change from run to run, so the
+buffers took other names and were legalized elsewhere. The plan is now kept
+in order of pin names. R20 is R19's routed database repaired by the fixed
+stage. Two runs of it at 8 threads, one in the build folder and one in a
+scratch folder, wrote identical reports (the SPEF files differ only in their
+date line)::
+
+    setup  slow        0.377        0.000
+    hold   slow        0.175        0.000
+    setup  fast        3.875        0.000
+    hold   fast        0.047        0.000
+    slew misses                       0
+    capacitance misses                0
+
+The run on c2e17f8 was stopped once its repair stage had shown the fault.
+R20's rule-miss buffers stand 25 to 673 um from their drivers, as in R19.
+
+``make signoff`` on R20 at commit bdaee15 ended SIGNOFF PASS with 32 checks
+passed, the record 21 of 21, and every own check passed. A fresh clone of the
+same commit with an empty ``build/`` rebuilt R20 in 75 minutes with identical
+reports and ended SIGNOFF PASS as well (the lock check not applicable there),
+and ``make handoff`` wrote the package of 12 files.

@@ -10,37 +10,37 @@ register ring on its own 25 MHz clock configures the macro. Four copies abut in
 a row on the chip, one per remote link. The design has one butterfly lane
 (`LANES = 1`), about 32,000 cells and seven SRAMs.
 
-![Routed macro, one lane (run R19)](runs/final_routed.png)
+![Routed macro, one lane (run R20)](runs/final_routed.png)
 
 ## Targets and results
 
 The specification's targets against what the runs measured. A run name points
 to its record in `runs/`, and each figure names the commit whose flow made it.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns of setup
-uncertainty unless a corner is named. R19 was built by the flow of commit
-afafad2 and signed off at commit 2363f15, whose flow is the same.
+uncertainty unless a corner is named. R20 was built by the flow of commit
+bdaee15 and signed off there.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload, 2363f15 |
-| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload, 2363f15 |
-| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload, 2363f15 |
-| Outline | 1,882,300 um2 | 1,676.64 x 1,122.66 um (1,882,276 um2) | R19, afafad2 |
-| Starting utilization | 52% | 51.6% | R19 floorplan, afafad2 |
-| Setup at slow, routed and extracted, both modes | met | +0.362 ns | R19, sign-off, 2363f15 |
-| Hold at fast, both modes | met | +0.047 ns | R19, sign-off, 2363f15 |
-| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | met | R19, sign-off, 2363f15 |
-| Clock insertion delay at slow | 2.7 ns | 2.061 ns, late with the 5% OCV derate | R19, clock check, 2363f15 |
-| Clock skew | 0.6 ns | 0.372 ns (0.258 typical, 0.177 fast) | R19, clock check, 2363f15 |
-| Port registers within | 0.1 ns | 0.048 ns (0.031 typical, 0.028 fast) | R19, clock check, 2363f15 |
-| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner, worst 0.233 ns | R19, clock check, 2363f15 |
-| Hold buffers | under 8% of cell area | 1.89% | R19, hold-share, 2363f15 |
-| Global-route overflow, router markers, antenna nets | 0 | 29 (cleared by the detailed router), 0, 0 | R19, afafad2 |
-| Static IR drop per rail | 3% (0.5% the macro's share) | 0.19% on VDD, 0.19% on VSS (35.0 mW) | R19, sign-off, 2363f15 |
-| Liberty models against extracted timing | 100 ps | worst 58 ps, at slow | R19, liberty-compare, 2363f15 |
-| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.308 ns at fast | R19, abutment, 2363f15 |
+| 2,048-point correlation, scaled to two lanes | 15,000 cycles | 12,138 (24,275 at one lane) | bench workload, bdaee15 |
+| 256-point window, scaled to two lanes | 2,000 cycles | 1,202 (2,403 at one lane) | bench workload, bdaee15 |
+| Binner drops at one matched tag every two cycles | 0 | 0 | bench workload, bdaee15 |
+| Outline | 1,882,300 um2 | 1,676.64 x 1,122.66 um (1,882,276 um2) | R20, bdaee15 |
+| Starting utilization | 52% | 51.6% | R20 floorplan, bdaee15 |
+| Setup at slow, routed and extracted, both modes | met | +0.377 ns | R20, sign-off, bdaee15 |
+| Hold at fast, both modes | met | +0.047 ns | R20, sign-off, bdaee15 |
+| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | met | R20, sign-off, bdaee15 |
+| Clock insertion delay at slow | 2.7 ns | 2.061 ns, late with the 5% OCV derate | R20, clock check, bdaee15 |
+| Clock skew | 0.6 ns | 0.373 ns (0.258 typical, 0.177 fast) | R20, clock check, bdaee15 |
+| Port registers within | 0.1 ns | 0.048 ns (0.031 typical, 0.028 fast) | R20, clock check, bdaee15 |
+| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner, worst 0.233 ns | R20, clock check, bdaee15 |
+| Hold buffers | under 8% of cell area | 1.89% | R20, hold-share, bdaee15 |
+| Global-route overflow, router markers, antenna nets | 0 | 29 (cleared by the detailed router), 0, 0 | R20, bdaee15 |
+| Static IR drop per rail | 3% (0.5% the macro's share) | 0.19% on VDD, 0.19% on VSS (35.0 mW) | R20, sign-off, bdaee15 |
+| Liberty models against extracted timing | 100 ps | worst 58 ps, at slow | R20, liberty-compare, bdaee15 |
+| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.308 ns at fast | R20, abutment, bdaee15 |
 
-The figures of R19 rest on parasitics extracted with the platform's nominal
+The figures of R20 rest on parasitics extracted with the platform's nominal
 rules and scaled by 1.12 and 0.88 for the slow and fast corners in the flow,
 and on the kit's own extraction in sign-off.
 
@@ -53,17 +53,20 @@ slow, typical and fast corners, and then runs the project's own checks. The
 command's report is in `build/signoff/tsync/`, the own checks' output in
 `build/checks/`.
 
-On R19 the command passed every check in both modes at every corner: setup,
+On R20 the command passed every check in both modes at every corner: setup,
 hold, electrical, clocks, DRC, LVS, antenna, routing, IR drop, gate-level
 simulation, equivalence, the comparison with the RTL, crossings, the rebuilt
-views and the project's faults. The run at commit 2363f15 with `--record`
-renewed `runs/signoff.csv` from R19 and ended SIGNOFF PASS, with the record
-check not judged in a recording run. The run before it, at commit 7d5eb68,
-had failed only that check, since the file still held R15's figures. The own
-checks passed as well, and `signoff/pending` is empty. The run records in
-`runs/` give the causes and figures of R17 to R19.
+views, the project's faults and the record of `runs/signoff.csv`, which a run
+with `--record` had renewed from R19 at commit 2363f15. The own checks passed
+as well, and `signoff/pending` is empty. A fresh clone of commit bdaee15 with
+an empty `build/` rebuilt R20 under `make signoff` in 75 minutes, with
+identical layout reports and own-check results, and ended SIGNOFF PASS with
+the record check 21 of 21 (the lock check did not apply there, since the
+clone had no locked limits beside it). `make handoff` then wrote the package
+of 12 files. The run records in `runs/`
+give the causes and figures of R17 to R20.
 
-Release 1.0 is the signed-off R19 (choshi-TSYNC Releases, section 1).
+Release 1.0 is the signed-off R20 (choshi-TSYNC Releases, section 1).
 
 ## RTL freeze
 
@@ -134,10 +137,10 @@ Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
 Closed: the full-size RTL and its freeze, the bit-exact model, the testbench
 (nine runs, mutants 29 of 30 and 20 of 20, coverage of 90% or better, run in
 CI) and the internal-net checks, the constraints, the frozen outline and pin
-order, the routed and filled macro of R19 with its GDS and views, setup and
+order, the routed and filled macro of R20 with its GDS and views, setup and
 hold in both modes, slew, load and fanout, the clock insertion delay, skew and
 port-register spread, the repair stage on the routed macro, the scan
-simulation on the placement of R14 (which R19 uses), and the hand-off package
+simulation on the placement of R14 (which R20 uses), and the hand-off package
 (`make handoff`). `signoff/pending` is empty.
 
 Open, and known weaknesses:
@@ -147,7 +150,7 @@ Open, and known weaknesses:
   inside the design, so the internal-net checks of `make internal-checks`
   catch it (and a lost reset on the offset-write pulse) instead.
 - The repair stage's buffers at slew and load misses do not all stand where
-  the stage puts them. The rows by many drivers are full, and in R19 the 18
+  the stage puts them. The rows by many drivers are full, and in R20 the 18
   such buffers were legalized 25 to 673 um from their drivers. Every net met
   its limits once extracted again, which the stage checks.
 - The strict antenna deck, a DRC of abutted copies and the density rules have
