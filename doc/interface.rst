@@ -88,9 +88,10 @@ described in section 7.2.
 2.2 Correction
 --------------
 
-A valid tag whose source equals SOURCE.remote leaves with the time
-``(time + offset[63:16]) mod 2^48``. The offset and the remote source are
-the values held in cycle c + 1. Other tags leave unchanged. Source and valid
+A valid tag that matches the remote source,
+``((source ^ SOURCE.remote) & SOURCE.remote_mask) = 0``, leaves with the time
+``(time + offset[63:16]) mod 2^48``. The offset, the remote source and the
+remote mask are the values held in cycle c + 1. Other tags leave unchanged. Source and valid
 are never changed.
 
 The offset advances by the drift every cycle, so with no update the offset
@@ -258,7 +259,7 @@ Table 5 gives the register map with the reset value of each register.
    * - 0x00
      - ID
      - RO
-     - 0x54530100
+     - 0x54530101
    * - 0x01
      - CONTROL
      - RW
@@ -266,7 +267,7 @@ Table 5 gives the register map with the reset value of each register.
    * - 0x02
      - SOURCE
      - RW
-     - 0x00000100
+     - 0x3F3F0100
    * - 0x03
      - ACQUIRE
      - RW
@@ -343,7 +344,7 @@ Table 6 lists the fields.
    * - ID
      - 31:0
      - id
-     - 0x54530100
+     - 0x54530101
    * - CONTROL
      - 0
      - enable
@@ -362,6 +363,14 @@ Table 6 lists the fields.
      - 13:8
      - remote
      - remote source ID, reset 1
+   * - SOURCE
+     - 21:16
+     - local_mask
+     - ID bits compared for the local source, reset 0x3F
+   * - SOURCE
+     - 29:24
+     - remote_mask
+     - ID bits compared for the remote source, reset 0x3F
    * - ACQUIRE
      - 4:0
      - k_acq
@@ -486,6 +495,19 @@ TWIDDLE_ADDRESS and then the 255 entries in order. The entry values are
 defined in the specification, section 6.2. The table has no reset and must be
 loaded after power-up before the engine is enabled.
 
+The ID fields of SOURCE read back as written, including the bits that the
+masks leave out. A mask selects an aligned block of IDs (remote 4 with
+remote mask 0x3C takes IDs 4 to 7), not any run of neighbouring IDs. The
+correlation needs match sets that do not overlap. A tag that matches both
+sources enters both histograms and adds a peak at lag 0, so that with a
+local mask of 0, for example, the peak search finds lag 0.
+
+Release 1.0 lacks the two mask fields of SOURCE. Its bits 29 to 16 read 0,
+sources match only their own IDs, and ID reads 0x54530100. Software written
+for release 1.0 writes 0 into the mask fields, which makes every tag match in
+release 1.1, so it must write 0x3F into both masks to keep the behaviour of
+release 1.0.
+
 
 5 Write rules and generations
 =============================
@@ -534,7 +556,7 @@ The generation (STATUS bits 15 to 8) increments by one, wrapping at 256, in
 every cycle with at least one of these events.
 
 * an accepted write to SOURCE, ACQUIRE, TRACK, OFFSET_HIGH or DRIFT, also one
-  that writes the value already held
+  that writes the value already held or changes only the masks of SOURCE
 * a write to CONTROL with restart = 1
 * a change of STATUS.tracking made by the tracking controller
 
@@ -548,13 +570,26 @@ discarded and leaves PEAK, LEVEL, MEAN and SUM unchanged.
 6 Windows, results and counters
 ===============================
 
+A valid tag matches the local source when
+``((source ^ SOURCE.local) & SOURCE.local_mask) = 0`` and the remote source
+when ``((source ^ SOURCE.remote) & SOURCE.remote_mask) = 0``. It increments
+the local count of its bin when it matches the local source and the remote
+count when it matches the remote source, so a tag that matches both
+increments both. With a mask of 0 every valid tag matches that side.
+
 A window lasts 2^w_acq cycles in acquisition and 2^w_trk cycles in tracking.
 A tag belongs to the window that is open while it is in stage 2, which is
 cycle c + 2 for a tag sampled at the end of cycle c. A matched tag in an open
 window is either counted or dropped, and every drop increments COUNTS.drops.
-At one matched tag every two cycles or fewer, no tag is dropped. A burst of B
-back-to-back matched tags into an idle binner drops
-``max(0, floor((B - 7) / 2))`` of them. A matched tag in stage 2 while no
+A tag that matches both sources is one matched tag. At one matched tag every
+two cycles or fewer, no tag is dropped. A burst of B back-to-back matched
+tags into an idle binner drops ``max(0, floor((B - 7) / 2))`` of them. The
+binner counts at most one matched tag every two cycles, so at a rate r above
+1/2 matched tags per cycle that keeps the FIFO from running empty, a fraction
+``(2r - 1) / (2r)`` of them is dropped. With both masks at 0 and a valid tag
+in every cycle, half of the tags are dropped, and COUNTS.drops saturates at
+255 from the 517th tag after an idle binner. Drops are not shared evenly
+between the two sources. A matched tag in stage 2 while no
 window is open is neither counted nor dropped.
 
 After the core reset is released the binner clears its banks, sets
@@ -658,8 +693,17 @@ other.
      - The update is dropped and a new generation starts.
    * - Matched tag whose binner word has a write pending
      - The read takes the pending value, and both tags are counted.
-   * - Tag whose source equals both the local and the remote source
-     - Both counts of its bin increment in one read-modify-write.
+   * - Tag that matches both the local and the remote source
+     - Both counts of its bin increment in one read-modify-write, both at
+       the bin of its stage-2 time, which is the corrected time.
+   * - SOURCE write near a tag
+     - SOURCE holds the written value from the cycle after the core cycle of
+       the access. The tag path matches a tag with the values of its stage-1
+       cycle and the binner with those of its stage-2 cycle, so every tag
+       counted in the new generation is corrected and counted under the new
+       values. The core cycle of the access is not fixed relative to the
+       packet, so the order is free for tags in stage 1 between the request
+       point and the status byte.
    * - Count already at 255
      - It stays at 255.
    * - TWIDDLE_DATA write while CONTROL.enable is 1

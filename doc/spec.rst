@@ -23,10 +23,12 @@ each copy abuts the next.
 A 55-bit tag bus enters on the west edge and leaves on the east edge four
 clk_core cycles later. A tag is a valid bit, a 6-bit source ID and a 48-bit
 time in picoseconds. At most one tag arrives per cycle, and the bus has no
-back-pressure. A tag from the configured remote source leaves with the integer
-part of a 64-bit offset added to its time.
+back-pressure. A tag that matches the configured remote source leaves with
+the integer part of a 64-bit offset added to its time. A source matches under
+a 6-bit mask, so that one side can take an aligned block of detector
+channels.
 
-Tags from the configured local and remote sources are also counted into
+Tags that match the configured local and remote sources are also counted into
 circular histograms of 2,048 or 256 bins. When a counting window closes, an
 FFT engine cross-correlates the two histograms and a peak search finds the
 lag. A tracking controller turns the lag into an update of offset and drift.
@@ -432,10 +434,11 @@ c + 4. The binner takes the tag from stage 2.
      - at the east pins
      - drives ``tag_out_*``, valid cleared at a clock edge during reset
 
-In stage 2 a valid tag whose source equals the configured remote source gets
-the time ``(time + offset[63:16]) mod 2^48``. The offset used is the value
-that the offset register holds in the cycle the tag is in stage 1 (cycle
-c + 1). Dropping the 16 fraction bits floors the correction, so an offset of
+In stage 2 a valid tag that matches the remote source,
+``((source ^ remote) & remote_mask) = 0``, gets the time
+``(time + offset[63:16]) mod 2^48``. The offset, remote source and remote
+mask used are the values that their registers hold in the cycle the tag is in
+stage 1 (cycle c + 1). Dropping the 16 fraction bits floors the correction, so an offset of
 -0.5 ps corrects by -1 ps. Other tags pass unchanged, and source and valid
 are never changed. The data bits of stage 4 have no reset and are undefined
 while ``tag_out_valid`` is 0.
@@ -477,10 +480,13 @@ three-operand sum closes in one cycle (section 13.4).
 5.1 Matching and bins
 ---------------------
 
-A stage-2 tag matches when it is valid and its source equals the local or the
-remote source. It increments the local count of its bin when the source
-equals the local source, and the remote count when it equals the remote
-source. If both IDs are equal, it increments both.
+A valid stage-2 tag matches the local source when
+``((source ^ local) & local_mask) = 0`` and the remote source when
+``((source ^ remote) & remote_mask) = 0``. It increments the local count of
+its bin when it matches the local source and the remote count when it matches
+the remote source. A tag that matches both increments both counts in one
+read-modify-write. With masks of all ones, the reset value, a source matches
+its own ID alone. With a mask of 0 every valid tag matches that side.
 
 The bin is ``(time >> k) mod N``, so a bin spans 2^k ps. During acquisition
 N is 2,048 and k is ``k_acq``. During tracking N is 256 and k is ``k_trk``.
@@ -520,6 +526,10 @@ is dropped and counted in the 8-bit saturating drop counter. Every matched tag
 in an open window is either counted or dropped. A burst of B back-to-back
 matched tags into an idle binner drops ``max(0, floor((B - 7) / 2))`` of
 them.
+
+Masks that let more sources match raise the matched rate. A tag that matches
+both sources is still one matched tag. The drops at rates above one matched
+tag every two cycles are given in Ports and Registers, section 6.
 
 5.4 Windows
 -----------
@@ -1272,7 +1282,7 @@ Registers, section 4.
    * - 0x00
      - ID
      - RO
-     - identification, 0x54530100
+     - identification, 0x54530101
    * - 0x01
      - CONTROL
      - RW
@@ -1280,7 +1290,7 @@ Registers, section 4.
    * - 0x02
      - SOURCE
      - RW
-     - local and remote source IDs
+     - local and remote source IDs and their masks
    * - 0x03
      - ACQUIRE
      - RW
@@ -1342,6 +1352,10 @@ The 64-bit offset is written low word first and committed by the write of the
 high word. A read of the low word captures the high word of the same cycle,
 so that the two reads form one value. Every write of CONTROL sets the enable
 bit from bit 0 of its data, also a write with restart = 1.
+
+The mask fields, their read-back and the behaviour of software written for
+release 1.0 are given in Ports and Registers, section 4.2.
+
 
 10.2 Write rules
 ----------------
