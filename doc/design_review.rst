@@ -10,7 +10,9 @@ The plan of choshi-TSYNC was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 Each fault is kept below with its failing case, its severity, the fix now in
 the specification and the test or run that covers it. DR1 to DR12 come from
-that review. DR13 to DR17 were found on a second reading of the fixed plan.
+that review. DR13 to DR17 were found on a second reading of the fixed plan. DR18
+to DR21 come from a review of the source masks of release 1.1, made on the
+requirements and the changed specification and Ports and Registers alone.
 
 The last column names model tests by their place in ``model/test_model.py``,
 bench runs by their ``+test`` argument, and flow stages by their make
@@ -198,3 +200,47 @@ Table 1 lists the findings.
      - ``make scan-sim`` on the placed database: with both synchronizer
        flops loaded with 1 no flop sees a reset at capture, and a 0 in the
        core synchronizer clears the 537 clk_core flops, as stated.
+   * - DR18
+     - Software written for release 1.0 writes SOURCE with 0 in bits 29 to
+       16 (local 2, remote 3 as 0x00000302). Release 1.1 takes that as masks
+       of 0, so every tag is corrected and counted on both sides, and the
+       copies east of it receive shifted tags.
+     - high
+     - None in the logic, because the change fixes the sense of the masks
+       and their reset value. Ports and Registers, section 4.2, states that
+       such software must write 0x3F into both masks, and ID tells the
+       releases apart.
+     - ``+test=masks`` (reset values, every SOURCE bit written and read,
+       each mask at 0)
+   * - DR19
+     - With overlapping match sets (both masks 0, or a local mask of 0) a
+       tag enters both histograms, so the correlation holds an
+       autocorrelation peak at lag 0 and the loop settles there.
+     - medium
+     - Ports and Registers, section 4.2, states that the correlation needs
+       match sets that do not overlap. No write rule refuses them, because
+       the change asks that a tag matching both counts in both.
+     - ``+test=masks_workload`` (case masks_a with overlapping sets and
+       masks_b with both masks 0, results bit for bit)
+   * - DR20
+     - The cycle from which a written SOURCE applies was not stated, so a
+       tag in stage 1 one cycle after the access could be corrected by one
+       build and left unchanged by another, and still be counted as remote.
+     - medium
+     - Ports and Registers, Table 8, now states that SOURCE holds the value
+       from the cycle after the access, that the tag path uses the values
+       of a tag's stage-1 cycle and the binner those of its stage-2 cycle,
+       and that the order is free between the request point and the status
+       byte.
+     - ``+test=masks`` (tags every cycle across a SOURCE write follow the
+       old or the new rule and switch once)
+   * - DR21
+     - The drop fraction ``(2r - 1) / (2r)`` was given for any sustained
+       rate, but bursts of 700 matched tags with 500 idle cycles drop 346 a
+       burst, not about 100, and COUNTS.drops saturates at 255.
+     - low
+     - The fraction now holds only while the FIFO never runs empty, and the
+       saturation from the 517th tag after an idle binner is stated.
+     - ``+test=masks`` (exact drop counts for bursts under masks, checked
+       against the model's drop calculation). The saturation of the drop
+       counter under masks is not tested.
