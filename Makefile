@@ -271,7 +271,7 @@ define check_session
 grep -v '^\[INFO' $(CHECK_DIR)/$(1).log || true;
 endef
 
-.PHONY: clock-check hold-share topmetal2 liberty-compare abutment ir-sources own-checks
+.PHONY: clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources own-checks
 
 # Insertion delay, skew and port-branch spread in each mode and corner,
 # and the slew at every pin of the clock networks where a mode's SDC
@@ -315,6 +315,19 @@ abutment:
 	        CHECK_PAIR=$(CHECK_DIR)/abutment/pair.v $(CHECK_RUN) flow/checks/abutment.tcl))) \
 	exit $$status
 
+# The kit's main DRC rules on every seam of a row of abutted copies,
+# against the same windows of one copy alone. SEAM_HALF_WIDTH is the
+# inner window on each side of a seam, in um.
+SEAM_COPIES     ?= 2
+SEAM_HALF_WIDTH ?= 25
+
+seam-drc:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call check_session,seam_drc,$(PYTHON_EXE) flow/checks/seam_drc.py --gds $(FINAL_GDS) --top $(DESIGN) \
+	    --lef $(MODEL_LEF) --copies $(SEAM_COPIES) --half-width $(SEAM_HALF_WIDTH) --threads $(CHECK_THREADS) \
+	    --out $(CHECK_DIR)/seam_drc) \
+	exit $$status
+
 # The feed points are committed. This writes them afresh and replaces
 # the committed file only where they changed.
 ir-sources:
@@ -331,7 +344,7 @@ ir-sources:
 # One line for each check. Its full output is kept in CHECK_DIR.
 own-checks:
 	@mkdir -p $(CHECK_DIR); failed=0; \
-	for check in clock-check hold-share topmetal2 liberty-compare abutment ir-sources; do \
+	for check in clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources; do \
 	    if $(MAKE) --no-print-directory $$check > $(CHECK_DIR)/$$check.txt 2>&1; then \
 	        printf '%-6s %-16s\n' PASS $$check; \
 	    else \

@@ -188,6 +188,13 @@ command = "make abutment"
 says    = "FAIL  pin pairs"
 
 [[fault]]
+name    = "seam_pin_off_twin"
+build   = "python3 tests/faults/seam_overlap.py"
+command = "make seam-drc CHECK_THREADS=4"
+says    = "new M3.a at"
+needs   = ["build/tsync/6_final.gds", "build/tsync/views/tsync.lef"]
+
+[[fault]]
 name  = "separation_keeps_product"
 patch = "tests/faults/separation_keeps_product.patch"
 fails = "bench"
