@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 include flow/settings.mk
 include flow/handoff.mk
 include flow/correlation.mk
+include flow/eco1.mk
 
 export BUILD_DIR ?= build/tsync
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -166,7 +167,8 @@ internal-checks:
 # The project's test command: model tests, the sign-off tool's function
 # checks (lock, design, bench, mutants, coverage), the internal-net
 # checks, the flow through placement with the floorplan check, and the
-# early sign-off run on the placed database. Each step runs even after a
+# early sign-off run on the placed database; then the model tests and the
+# function checks of the ECO's patched copy. Each step runs even after a
 # failure, and the closing line counts them.
 .PHONY: test
 test:
@@ -177,6 +179,10 @@ test:
 	step internal $(MAKE) --no-print-directory internal-checks; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/tsync.toml --early $(BUILD_DIR)/4_place.odb; \
+	step eco1-source $(MAKE) --no-print-directory eco1-source; \
+	step eco1-model python3 -m pytest -q $(ECO1_SRC)/model; \
+	step eco1-function signoff run signoff/tsync_eco1.toml --only lock,design,bench,mutants,coverage \
+	    --out build/signoff_function_eco1; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -185,9 +191,11 @@ test:
 # ------------------------------------------------------------------
 
 # Rebuilds the macro from the RTL to the GDS and the hand-off views,
-# runs the sign-off command on the result in every mode and corner, and
-# then the project's own checks. Both run even when the first fails, and
-# the target fails when either does. The command's report is in
+# runs the sign-off command with the release bars on the result in every
+# mode and corner, and then the project's own checks. The ECO of release
+# 1.1 follows on the same database, with its own sign-off and own checks.
+# Each part runs even when an earlier one fails, and the target fails
+# when any does. The command's report is in
 # SIGNOFF_DIR, the own checks' output in CHECK_DIR. SIGNOFF_ARGS = --record
 # renews runs/signoff.csv.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
@@ -196,8 +204,9 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

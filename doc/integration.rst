@@ -832,8 +832,10 @@ integration.
      - The chip's antenna check with the strict deck must cover the nets of
        the macro.
    * - DRC of abutted copies
-     - not run
-     - The chip's DRC of the row must cover the three seams (section 8).
+     - run on R20's GDS by ``make seam-drc`` with two and with four copies:
+       no marker at a seam that one copy lacks
+     - The chip's DRC of the row still covers the seams with the chip's own
+       layers over them (section 8).
    * - Density and fill
      - density not checked, no metal fill in the macro
      - The chip's fill must cover the macro, or the chip's totals must meet
