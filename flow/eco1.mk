@@ -101,10 +101,12 @@ ECO1_FROZEN = signoff/tsync_eco1_frozen.toml
 
 .PHONY: eco1-frozen
 eco1-frozen: eco1-gds
-	@ECO_DUMP_DB=$(ECO1_DIR)/6_final.odb ECO_DUMP_OUT=$(ECO1_DIR)/eco1_final.dump \
-	    $(OPENROAD) flow/eco1_dump.tcl > $(ECO1_DIR)/eco1_dump_final.log 2>&1 \
-	    || { tail -n 20 $(ECO1_DIR)/eco1_dump_final.log; exit 1; }
-	@python3 flow/eco1_frozen.py $(ECO1_DIR)/eco1_start.dump $(ECO1_DIR)/eco1_final.dump > $(ECO1_DIR)/frozen.toml
+	@for side in start:$(ECO1_START) final:$(ECO1_DIR)/6_final.odb; do \
+	    ECO_CELLS_DB=$${side#*:} ECO_CELLS_OUT=$(ECO1_DIR)/cells_$${side%%:*}.txt \
+	        $(OPENROAD) flow/eco1_cells.tcl > $(ECO1_DIR)/cells_$${side%%:*}.log 2>&1 \
+	        || { tail -n 20 $(ECO1_DIR)/cells_$${side%%:*}.log; exit 1; }; \
+	done
+	@python3 flow/eco1_frozen.py $(ECO1_DIR)/cells_start.txt $(ECO1_DIR)/cells_final.txt > $(ECO1_DIR)/frozen.toml
 	@if cmp -s $(ECO1_DIR)/frozen.toml $(ECO1_FROZEN); then \
 	    echo "eco1-frozen: $(ECO1_FROZEN) is up to date"; \
 	else \
