@@ -849,3 +849,162 @@ integration.
        drivers are full
      - Internal to the macro. Every net met its slew and capacitance limits
        once extracted, and the timing of the views includes these wires.
+
+10 Release 1.1
+==============
+
+Release 1.1 is run R21, the source-mask ECO on R20's database. Its outline,
+pins, pin order and LEF equal release 1.0's, and its Liberty models are in
+``views/eco1/``. Sections 1 to 9 hold for it except where this section
+says otherwise. Release 1.1 is not signed off: setup at the slow corner
+misses by 4.504 ns in the flow's final report (section 10.4).
+
+10.1 Register map
+-----------------
+
+Table 17 gives the registers that changed. Software written for release
+1.0 must write 0x3F into both mask fields of SOURCE to keep its behaviour
+(Ports and Registers, section 4.2).
+
+.. list-table:: Table 17. Changed registers of release 1.1
+   :header-rows: 1
+   :widths: 10 14 26 50
+
+   * - Addr
+     - Name
+     - Reset value
+     - Change
+   * - 0x00
+     - ID
+     - 0x54530101
+     - new revision (release 1.0: 0x54530100)
+   * - 0x02
+     - SOURCE
+     - 0x3F3F0100
+     - local mask in bits 21 to 16 and remote mask in bits 29 to 24, both
+       reset to 0x3F
+
+10.2 Scan chains
+----------------
+
+The 12 mask registers are spliced into chain 2, between
+``u_regs/loss_count[1]`` and ``u_regs/valid_shift[0]``, both clk_core
+registers of the register file. Table 18 gives the chain lengths of R21.
+The longest chain now sets the load of the row at 3,108 shift cycles
+(155.4 us at 50 ns).
+
+.. list-table:: Table 18. Scan chains, run R21
+   :header-rows: 1
+   :widths: 12 22 22 26 18
+
+   * - Chain
+     - Flip-flops per copy
+     - Lockup latches per copy
+     - Flip-flops in the row of four
+     - Run
+   * - 0
+     - 764
+     - 2
+     - 3,056
+     - R21
+   * - 1
+     - 765
+     - 0
+     - 3,060
+     - R21
+   * - 2
+     - 777
+     - 2
+     - 3,108
+     - R21
+   * - 3
+     - 765
+     - 2
+     - 3,060
+     - R21
+
+``make eco1-scan-sim`` traced these chains on R21's final database and
+ended SCAN PASS: every chain shifts its bits out unchanged after its own
+length, three patterns with 1 in every synchronizer flop unload all 3,071
+bits as predicted, and a 0 in either core synchronizer stage resets all
+549 clk_core flops at capture (the 537 of release 1.0 and the 12 mask
+registers), as section 5.2 describes.
+
+10.3 Clock
+----------
+
+The new registers hang on two new leaves of six registers each, copies of
+neighbouring leaf buffers driven from those buffers' own input nets, so
+every leaf keeps eight sinks or fewer. Tables 19 and 20 give the latency
+and the hop slack of R21 in the form of Tables 4 and 6.
+
+.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R21, clock check (ns)
+   :header-rows: 1
+   :widths: 14 18 14 24 16 14
+
+   * - Corner
+     - clk_core insertion
+     - clk_core skew
+     - Port registers
+     - clk_ring insertion
+     - Run
+   * - slow
+     - 2.070
+     - 0.382
+     - 1.812 to 1.869
+     - 1.596
+     - R21
+   * - typical
+     - 1.327
+     - 0.261
+     - 1.157 to 1.194
+     - 1.006
+     - R21
+   * - fast
+     - 0.909
+     - 0.179
+     - 0.794 to 0.827
+     - 0.684
+     - R21
+
+.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R21 (ns)
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Hop
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Run
+   * - tag
+     - 5.312
+     - 0.924
+     - 7.236
+     - 0.306
+     - R21
+   * - scan
+     - 6.162
+     - 1.546
+     - 7.507
+     - 0.618
+     - R21
+   * - ring
+     - 33.528
+     - 2.107
+     - 37.408
+     - 0.774
+     - R21
+
+The insertion delays are the late arrivals with the 5% OCV derate, and the
+port-register spread is 0.057 ns at slow, within the specification's
+0.1 ns. The clk_ring insertion at slow is 0.122 ns above R20's.
+
+10.4 Open items of release 1.1
+------------------------------
+
+Release 1.1 misses setup at the slow corner by 4.504 ns on 67 endpoints,
+between the mask registers and the binner's FIFO, and 12 pins exceed the
+1 ns slew limit, so it must not be integrated as it stands. Its LEF, pins
+and outline equal release 1.0's, so a later layout of the same change can
+replace it in the row without other work.

@@ -10,9 +10,10 @@ choshi-TSYNC Releases
 =============
 
 Release 1.0 is the routed macro of run R20 with one butterfly lane, on IHP
-SG13G2 at 8.70 ns. It is the commit tagged ``v1.0``, whose flow, views and
-constraints are those of commit bdaee15. The commits between them change
-only the README, the documents and the run records. ``make signoff`` and
+SG13G2 at 8.70 ns. It is commit 796ad06, whose flow, views and constraints
+are those of commit bdaee15. The commits between them change only the README,
+the documents and the run records. Each release is named by its commit, since
+the repository carries no tags. ``make signoff`` and
 ``make handoff`` rebuild the layout, the timing figures and the views from
 the RTL.
 
@@ -97,3 +98,116 @@ ones, and the own checks gave the same output::
 The lock check did not apply in the clone, because no locked limits stood
 beside it. In the build folder, where they do, the same commit ended
 SIGNOFF PASS with 32 checks passed, the lock among them.
+
+1.5 Release bars
+----------------
+
+None of the runs above used ``--release``, so the release fault
+``liberty_arc_moved`` had not run inside sign-off. ``signoff run
+signoff/tsync.toml --release`` on the build of R20 at commit a8e27d5 took 12
+minutes and ended as follows, with the release fault among the nine faults
+caught::
+
+    PASS  faults       9 of 9 items passed, 348 s
+    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+
+From release 1.1 on, ``make signoff`` runs the command with ``--release``,
+and a release is made from that verdict.
+
+
+2 Release 1.1
+=============
+
+Release 1.1 adds source masks to release 1.0 as a functional ECO on the
+routed database of R20. SOURCE gains a 6-bit local and a 6-bit remote mask,
+reset to all ones, a tag matches a source when ``((source ^ id) & mask)``
+is 0, and ID reads 0x54530101 (Ports and Registers, section 4.2). With the
+masks at their reset value the macro behaves as release 1.0. Its layout is
+run R21, built by the flow of commit 262c6ba. Release 1.1 is not released,
+because its sign-off fails on setup, slew and the ECO's own bounds
+(section 2.3), and it has no release commit.
+
+2.1 How the ECO is built
+------------------------
+
+The RTL, bench, model and case changes are one patch, ``eco/source_masks.patch``,
+which ``make eco1-source`` applies to a copy of the frozen sources in
+``build/eco1/src``. The scripts and RTL of release 1.0 are unchanged, so
+``make`` still rebuilds R20. The ECO then runs as scripted stages on R20's
+final database:
+
+.. list-table:: Table 2. ECO stages
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Work
+   * - ``make eco1-synth``
+     - the release 1.0 synthesis script on the patched RTL
+   * - ``make eco1-patch``
+     - the functional patch against R20, placement of the new cells with
+       the others held, clock leaves, scan splice, repair on placement,
+       incremental route and antenna diodes (``flow/eco1.tcl``)
+   * - ``make eco1-repair``
+     - the release 1.0 repair stage on the extracted wires, with the ECO's
+       antenna diodes
+   * - ``make eco1-gds``, ``make eco1-views``
+     - the release 1.0 finishing, stream and view targets in ``build/eco1``
+   * - ``make eco1-frozen``
+     - the frozen-table exceptions, written from the ECO's cells
+   * - ``make eco1-signoff``
+     - the sign-off command with ``--release`` on ``signoff/tsync_eco1.toml``
+       and the own checks on the ECO's database
+
+No tool computes a functional patch here. The patch stage simulates the
+patched netlist and R20's netlist on random patterns, cut at register,
+macro and port outputs, to find the nets of R20 that the new netlist
+still needs. Where the change first enters the logic, a new net that
+equals an old one with the new registers held at their reset value
+drives that old net's loads (a rectification point), so that the old
+logic behind it is kept. The remaining changed register inputs get copies
+of their cones from the new netlist. ABC then proves every register, latch,
+clock gate and macro input of the patched netlist equal to the new
+netlist's, and any input that fails gets its cone copied again with fewer
+matches. The gates that drive nothing afterwards are swept.
+
+2.2 Frozen figures
+------------------
+
+The frozen table of ``signoff/tsync_eco1.toml`` starts at R20's final
+database and keeps the ports, pins, pin order, outline, placement and clock
+tree. Its exceptions are written by ``make eco1-frozen`` into
+``signoff/tsync_eco1_frozen.toml``: the 12 new registers and 2 new leaf
+buffers of the clock tree, the 192 cells that the sweep and the repair stage
+removed, and the 243 logic cells that moved aside for the new cells or in
+the repair stage. A sign-off run with ``--only frozen`` at commit
+6499499 passed all seven items with these figures::
+
+    PASS  frozen       7 of 7 items passed, 54 s
+    figures: cells_added=648 cells_removed=192 cells_resized=74 cells_moved=243 nets_rerouted=2092
+
+The ECO's own bounds, set from the patch before R21 ran, were 475 cells
+added, 150 moved and 1,600 nets routed again. Of the 648 cells added, 428
+are the patch's (12 of them registers) and 2 the leaf buffers, and the
+repairs on placement and on the extracted wires added 218 buffers, so all
+three bounds are missed. Antenna diodes are not counted, like fill (16 in
+R21).
+
+2.3 What its sign-off covers
+----------------------------
+
+``make eco1-signoff`` ran the sign-off command with ``--release`` on R21 in
+both modes at the slow, typical and fast corners, and then the own checks
+on R21's database. It ended ``SIGNOFF FAIL tsync_eco1: 28 passed; failed:
+frozen, slack, electrical, goals, record``. These passed: DRC, LVS, the
+equivalence with the resynthesized RTL, the comparison with the RTL,
+gate-level simulation, the bench, mutants and coverage on the patched copy,
+the eight fault patches of the changed logic, IR drop, antennas, routing,
+clocks, crossings and the rebuilt views. The frozen check failed only on its
+exception list, which commit 6499499 corrects (section 2.2). Setup at slow
+misses by 4.504 ns on 67 endpoints, 12 pins are over the 1 ns slew limit,
+the ECO's three bounds are missed, and ``runs/signoff.csv`` has no row for
+the ECO. Each stands in ``signoff/pending`` with its cause. The own checks
+all passed: clock insertion, skew and port spread, hold share, TopMetal2,
+the Liberty models against extraction, two abutted copies with the seam DRC,
+and the IR feed points.

@@ -216,12 +216,23 @@ router's markers.
      - 318 (R14's placement)
      - 0
      - 507,080
+   * - R21
+     - 2026-12-26
+     - source-mask ECO on R20's final database, through GDS and sign-off;
+       setup missed
+     - -4.504
+     - -152.895
+     - +0.175 (fast +0.066)
+     - n/a (incremental route)
+     - 0
+     - see the record
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
 ``r8_routed.rst``, ``r9_r11_ports_and_sign_off.rst``,
-``r10_parasitic_correlation.rst``, ``r11b_r15_closure.rst`` and
-``r17_r19_repair_and_ports.rst``. The sign-off
+``r10_parasitic_correlation.rst``, ``r11b_r15_closure.rst``,
+``r17_r19_repair_and_ports.rst`` and ``r21_eco1_source_masks.rst``, and
+``seam_drc.rst`` records the seam DRC of R20's GDS. The sign-off
 command's recorded figures are in ``signoff.csv``.
 Overflow of R5 is not given because the tree stage does not route. R9's
 figures are those at the end of the tree stage, with placement parasitics,

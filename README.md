@@ -51,7 +51,10 @@ Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts.
 views, runs the command on the result in both modes (`func`, `shift`) at the
 slow, typical and fast corners, and then runs the project's own checks. The
 command's report is in `build/signoff/tsync/`, the own checks' output in
-`build/checks/`.
+`build/checks/`. It then builds the ECO of release 1.1 and runs
+`make eco1-signoff`, whose report is in `build/signoff/tsync_eco1/` and own
+checks in `build/checks_eco1/`. Both sign-off runs use `--release`, so
+`make signoff` fails while release 1.1's misses stand in `signoff/pending`.
 
 On R20 the command passed every check in both modes at every corner: setup,
 hold, electrical, clocks, DRC, LVS, antenna, routing, IR drop, gate-level
@@ -66,7 +69,60 @@ clone had no locked limits beside it). `make handoff` then wrote the package
 of 12 files. The run records in `runs/`
 give the causes and figures of R17 to R20.
 
-Release 1.0 is the signed-off R20 (choshi-TSYNC Releases, section 1).
+Release 1.0 is the signed-off R20, commit 796ad06 (choshi-TSYNC Releases,
+section 1). Its sign-off with the release bars (`--release`, which adds the
+release fault `liberty_arc_moved`) ran on the build of R20 at commit a8e27d5
+and ended `SIGNOFF PASS tsync: 32 passed` in 12 minutes. From release 1.1 on,
+`make signoff` runs the command with `--release` for both configurations.
+
+## Release 1.1: source masks as an ECO
+
+Release 1.1 adds a 6-bit local and a 6-bit remote source mask to SOURCE,
+reset to all ones, so that one side can take an aligned block of detector
+channels (Ports and Registers, section 4.2). It is built as a functional ECO
+on R20's routed database, and its layout is run R21
+(`runs/r21_eco1_source_masks.rst`). The frozen RTL and the release 1.0
+scripts are unchanged, so `make` still rebuilds R20. The RTL, bench, model
+and case changes are the patch `eco/source_masks.patch`, which
+`make eco1-source` applies to a copy in `build/eco1/src`. The ECO's sign-off
+configuration is `signoff/tsync_eco1.toml`, with the locked limits of
+`signoff/tsync_eco1.limits.toml`, a `[frozen]` table that starts at R20's
+final database, and its own bounds on the cells added and moved and the
+nets routed again.
+
+The ECO's figures, from R21's reports and its sign-off run, are below. The
+layout picture of R21 is `runs/eco1_routed.png`.
+
+| Item | Figure |
+|---|---|
+| RTL patch | 21 lines in four files |
+| Changed register inputs, rectification points | 13, 12 (2 inputs re-copied after the ABC proof failed) |
+| Cells added, removed by the sweep | 429 (12 scan registers), 193 |
+| New cells' distance from their planned places | median 8.95 um, largest 269 um, 17 over 20 um (85 before the room pass) |
+| Logic cells moved to make room | 213 |
+| Clock | two new leaves of 6 registers, copies of neighbouring leaf buffers |
+| Scan | the 12 registers spliced into chain 2, now 777 registers |
+| Nets routed again, router markers, antenna diodes | 1,200, 0, 9 |
+| Equivalence with the resynthesized RTL | proved on R21's final netlist by the sign-off run |
+| Setup at slow, routed and extracted | -4.504 ns (67 endpoints), missed |
+| Hold at fast | +0.066 ns |
+| Slew | 12 pins over 1 ns at slow, worst 3.713 ns, missed |
+| Cells added, moved, nets routed again (frozen check) | 648, 243, 2,092, against the ECO's bounds of 475, 150 and 1,600, missed |
+| Own checks on R21 | all passed: insertion 2.070 ns, skew 0.382 ns, port spread 0.057 ns, hold share 1.86%, Liberty within 0.1 ns, tag hop hold +0.306 ns at fast, seam DRC no new marker |
+| Scan simulation on R21 (`make eco1-scan-sim`) | SCAN PASS, chains 764, 765, 777 and 765 |
+
+The ECO's sign-off, `make eco1-signoff` (the command with `--release` on
+R21, commit 262c6ba's flow), ended `SIGNOFF FAIL tsync_eco1: 28 passed;
+failed: frozen, slack, electrical, goals, record`. DRC, LVS, equivalence with
+the resynthesized RTL, the comparison with the RTL, gate-level simulation,
+the bench, mutants, coverage, the eight fault patches of the changed logic,
+IR drop, antennas and the rebuilt views passed. The frozen check failed there
+on an exception list that named added logic cells, and with the corrected
+list of commit 6499499 it passed all seven items in a run of its own.
+Release 1.1 is therefore not signed off, and the misses stand in
+`signoff/pending`. The cause is room: the new cones and the repair stage's
+buffers find no free sites by the binner in the full rows of the tag band
+(`runs/r21_eco1_source_masks.rst`).
 
 ## RTL freeze
 
@@ -88,6 +144,8 @@ writes it from the floorplan.
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
+| `eco/` | the source-mask patch of release 1.1 and its fault patches |
+| `views/` | committed LEF and Liberty of release 1.0, and of the ECO in `views/eco1/` |
 
 ## Building and testing
 
@@ -114,12 +172,22 @@ the GDS and the pin order into `build/tsync/handoff/` with a manifest, and
 `make views-commit` copies the LEF and Liberty into `views/`, which sign-off
 compares with the rebuilt ones.
 
+The ECO of release 1.1 has targets of its own, which build in `build/eco1/`
+from R20's final database: `make eco1-source` (the patched copy),
+`make eco1-synth`, `make eco1-patch`, `make eco1-repair`, `make eco1-gds`,
+`make eco1-views`, `make eco1-frozen` (the frozen-table exceptions),
+`make eco1-scan-sim`, `make eco1-own-checks` and `make eco1-signoff`.
+`flow/eco1.tcl` computes the functional patch against R20 and proves it
+with ABC before placing anything, so the ECO also needs `yosys-abc`.
+
 The project's own checks for what the sign-off tool does not measure are
 `make scan-sim` (shift, load, capture and unload through the four chains),
 `make xcheck` (four-state Icarus run from reset), `make clock-check`
 (insertion delay, skew, port-register spread and clock-path slew in both modes
 at every corner), `make hold-share`, `make topmetal2`, `make liberty-compare`,
-`make abutment` and `make ir-sources`, and `make own-checks` runs them all.
+`make abutment`, `make seam-drc` (the kit's main DRC rules across the seams
+of a row of abutted copies, against one copy alone) and `make ir-sources`,
+and `make own-checks` runs them all.
 Icarus 13 cannot read three of the FFT files, so `make xcheck` runs Icarus on
 the Yosys elaboration of the RTL. `make pin-order` writes
 `views/pin_order.csv`. The macro is one hardened level, so flat timing across a
@@ -128,32 +196,59 @@ caught by the cheapest check that sees it, are listed under `[[fault]]` in
 `signoff/tsync.toml` and run with `signoff run --only faults`.
 
 Tools needed: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
-Verilog, KLayout, Python 3 with numpy and pytest, the IHP SG13G2 PDK
-(`$PDK_ROOT`), the OpenROAD flow's IHP platform files (`$FLOW_HOME`), and the
-`signoff` command, which is the project's sign-off.
+Verilog, KLayout, ABC (`yosys-abc`), Python 3 with numpy and pytest, the IHP
+SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow's IHP platform files
+(`$FLOW_HOME`), and the `signoff` command, which is the project's sign-off.
+The sign-off command runs the model tests among its faults, so before
+`make signoff` on a new machine install the Python packages as `.ci/run`
+does:
+
+    python3 -m pip install pytest numpy
 
 ## Status
 
-Closed: the full-size RTL and its freeze, the bit-exact model, the testbench
-(nine runs, mutants 29 of 30 and 20 of 20, coverage of 90% or better, run in
-CI) and the internal-net checks, the constraints, the frozen outline and pin
-order, the routed and filled macro of R20 with its GDS and views, setup and
-hold in both modes, slew, load and fanout, the clock insertion delay, skew and
-port-register spread, the repair stage on the routed macro, the scan
-simulation on the placement of R14 (which R20 uses), and the hand-off package
-(`make handoff`). `signoff/pending` is empty.
+Closed for release 1.0: the full-size RTL and its freeze, the bit-exact
+model, the testbench (nine runs, mutants 29 of 30 and 20 of 20, coverage of
+90% or better, run in CI) and the internal-net checks, the constraints, the
+frozen outline and pin order, the routed and filled macro of R20 with its GDS
+and views, setup and hold in both modes, slew, load and fanout, the clock
+insertion delay, skew and port-register spread, the repair stage on the
+routed macro, the scan simulation on the placement of R14 (which R20 uses),
+the hand-off package (`make handoff`), the sign-off with the release bars,
+and the seam DRC of two and four abutted copies of R20's GDS
+(`runs/seam_drc.rst`). No row of `signoff/pending` concerns release 1.0.
+
+Closed for release 1.1: the change in the specification and in Ports and
+Registers, its review (DR18 to DR21 of the design review), the patched model,
+bench and cases (eleven runs, coverage 99.1% of lines, mutants 29 of 30 and
+19 of 20, eight fault patches of the changed logic caught), CI on the patched
+copy, the functional patch proved equal to the resynthesized RTL, the layout
+through GDS with its views (the LEF equals release 1.0's), the frozen check,
+the scan simulation, DRC and LVS, and the own checks.
 
 Open, and known weaknesses:
 
+- Release 1.1 misses setup at slow by 4.504 ns, 12 slew pins and the ECO's
+  own bounds on cells added and moved and nets routed again, and has no row
+  in `runs/signoff.csv`. These stand in `signoff/pending`, and `make signoff`
+  fails on them.
+- New cells of the ECO stand up to 269 um from their planned places (17 over
+  20 um) and one new leaf buffer 137.7 um from its registers, because the
+  rows of the tag band are full.
+- `repair_antennas` crashes on the ECO's databases, so the ECO places its
+  own diodes beside the gates (`flow/eco1_antennas.tcl`).
+- No fresh clone of the ECO has been built, and the ECO stage has been run
+  once at the settings of R21, so its repeatability is not shown.
 - One mutant survives in the sign-off draw, the FFT clock gate's enable stuck
   at 1. No port-level test can see it, and the sign-off bench may not reach
   inside the design, so the internal-net checks of `make internal-checks`
-  catch it (and a lost reset on the offset-write pulse) instead.
+  catch it (and a lost reset on the offset-write pulse) instead. In the
+  patched copy's draw the lost reset on the offset-write pulse survives too.
 - The repair stage's buffers at slew and load misses do not all stand where
   the stage puts them. The rows by many drivers are full, and in R20 the 18
-  such buffers were legalized 25 to 673 um from their drivers. Every net met
-  its limits once extracted again, which the stage checks.
-- The strict antenna deck, a DRC of abutted copies and the density rules have
-  not been run. The sign-off DRC checks the SRAMs as black boxes.
+  such buffers were legalized 25 to 673 um from their drivers.
+- The strict antenna deck and the density rules have not been run. The
+  sign-off DRC checks the SRAMs as black boxes, and the seam DRC checks
+  their layouts.
 - The locked limits plan 62,000 cells, twice the specification's size of about
   31,000 standard cells, so the size check does not hold the design to it.
