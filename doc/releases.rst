@@ -74,9 +74,11 @@ and section 1.4 gives the run from a fresh clone.
 - The repair stage's buffers at slew and load misses stand 25 to 673 um from
   their drivers, because the rows near many drivers are full. Every net met
   its limits once extracted again.
-- The strict antenna deck, a DRC of abutted copies and the density rules were
-  not run, and the macro has no metal fill. The sign-off DRC checks the SRAMs
-  as black boxes.
+- The strict antenna deck and the density rules were not run, and the macro
+  has no metal fill. The sign-off DRC checks the SRAMs as black boxes. A DRC
+  of abutted copies was not run for the release and has since passed on
+  R20's GDS with two and four copies (``make seam-drc``, run record "Seam
+  DRC of abutted copies, on R20's GDS").
 - The locked limits plan 62,000 cells, twice the specification's size of about
   31,000 standard cells, so the size check does not hold the design to it.
 
@@ -110,6 +112,12 @@ caught::
 
     PASS  faults       9 of 9 items passed, 348 s
     SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+
+The same run on the same build at commit 6499499, whose configuration adds
+the seam fault ``seam_pin_off_twin``, ended with 10 faults of 10 caught and
+``SIGNOFF PASS tsync: 32 passed``, and ``make own-checks`` then passed all
+seven own checks, the seam DRC among them. The two took 19 minutes
+together.
 
 From release 1.1 on, ``make signoff`` runs the command with ``--release``,
 and a release is made from that verdict.

@@ -72,7 +72,9 @@ give the causes and figures of R17 to R20.
 Release 1.0 is the signed-off R20, commit 796ad06 (choshi-TSYNC Releases,
 section 1). Its sign-off with the release bars (`--release`, which adds the
 release fault `liberty_arc_moved`) ran on the build of R20 at commit a8e27d5
-and ended `SIGNOFF PASS tsync: 32 passed` in 12 minutes. From release 1.1 on,
+and ended `SIGNOFF PASS tsync: 32 passed` in 12 minutes, and again at commit
+6499499 with the seam fault added (10 faults of 10) and all seven own checks
+passing. From release 1.1 on,
 `make signoff` runs the command with `--release` for both configurations.
 
 ## Release 1.1: source masks as an ECO
@@ -80,8 +82,8 @@ and ended `SIGNOFF PASS tsync: 32 passed` in 12 minutes. From release 1.1 on,
 Release 1.1 adds a 6-bit local and a 6-bit remote source mask to SOURCE,
 reset to all ones, so that one side can take an aligned block of detector
 channels (Ports and Registers, section 4.2). It is built as a functional ECO
-on R20's routed database, and its layout is run R21
-(`runs/r21_eco1_source_masks.rst`). The frozen RTL and the release 1.0
+on R20's routed database, and its layout is run R21 (run record "R21. The
+source masks as a functional ECO on R20's database"). The frozen RTL and the release 1.0
 scripts are unchanged, so `make` still rebuilds R20. The RTL, bench, model
 and case changes are the patch `eco/source_masks.patch`, which
 `make eco1-source` applies to a copy in `build/eco1/src`. The ECO's sign-off
@@ -122,7 +124,7 @@ list of commit 6499499 it passed all seven items in a run of its own.
 Release 1.1 is therefore not signed off, and the misses stand in
 `signoff/pending`. The cause is room: the new cones and the repair stage's
 buffers find no free sites by the binner in the full rows of the tag band
-(`runs/r21_eco1_source_masks.rst`).
+(run record of R21, sections 3 and 4).
 
 ## RTL freeze
 
@@ -216,7 +218,7 @@ insertion delay, skew and port-register spread, the repair stage on the
 routed macro, the scan simulation on the placement of R14 (which R20 uses),
 the hand-off package (`make handoff`), the sign-off with the release bars,
 and the seam DRC of two and four abutted copies of R20's GDS
-(`runs/seam_drc.rst`). No row of `signoff/pending` concerns release 1.0.
+(run record "Seam DRC of abutted copies, on R20's GDS"). No row of `signoff/pending` concerns release 1.0.
 
 Closed for release 1.1: the change in the specification and in Ports and
 Registers, its review (DR18 to DR21 of the design review), the patched model,
