@@ -225,7 +225,7 @@ router's markers.
      - +0.175 (fast +0.066)
      - n/a (incremental route)
      - 0
-     - see the record
+     - 514,206
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
