@@ -204,9 +204,11 @@ R21).
 2.3 What its sign-off covers
 ----------------------------
 
-``make eco1-signoff`` ran the sign-off command with ``--release`` on R21 in
-both modes at the slow, typical and fast corners, and then the own checks
-on R21's database. It ended ``SIGNOFF FAIL tsync_eco1: 28 passed; failed:
+``make eco1-gds`` built R21 in 44 minutes of wall time, and ``make
+eco1-signoff`` then wrote the views, ran the sign-off command with
+``--release`` on R21 in both modes at the slow, typical and fast corners,
+and ran the own checks on R21's database, in 21 minutes more. Both ran in
+the build folder with the flow of commit 262c6ba, not from a fresh clone. It ended ``SIGNOFF FAIL tsync_eco1: 28 passed; failed:
 frozen, slack, electrical, goals, record``. These passed: DRC, LVS, the
 equivalence with the resynthesized RTL, the comparison with the RTL,
 gate-level simulation, the bench, mutants and coverage on the patched copy,

@@ -92,8 +92,9 @@ and the release 1.0 repair stage runs with that procedure in place of
 4. R21
 ======
 
-R21 is ``make eco1-gds`` at commit 262c6ba, at eight threads, from R20's
-final database. Its patch stage took 535 s and the repair stage 2,024 s.
+R21 is ``make eco1-gds`` with the flow of commit 262c6ba, at eight threads,
+from R20's final database, 44 minutes of wall time. Its patch stage took
+535 s and the repair stage 2,024 s.
 Table 1 gives the patch and its placement, Table 2 the timing before and
 after, both from the flow's reports.
 
@@ -160,7 +161,8 @@ legalizer finds room, and on this database that undid part of each
 round's gain. Release 1.1 is therefore not signed off.
 
 ``make eco1-signoff`` ran the sign-off command with ``--release`` on R21
-and then the own checks. The command ended as follows (lines cut)::
+and then the own checks, 21 minutes of wall time in all. The command ended
+as follows (lines cut)::
 
     FAIL  electrical   13 of 19 items passed, 100 s
             fail slew/func/slow_1p08V_125C: 12 pins over; worst eco_rule14704/A 3.713 ns (at most 1), eco1_cell_448/Y 3.705 ns (at most 1)
