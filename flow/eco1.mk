@@ -52,13 +52,23 @@ export ECO1_START = $(ECO1_BASE_DIR)/6_final.odb
 # side the rows held no room for them: on the first trial 394 of 737
 # cells landed over ECO1_FAR um from their planned places. A cell still
 # over ECO1_FAR um away gets a spot within ECO1_ROOM um, and the logic
-# cells under it step aside by up to ECO1_ROOM um.
-export ECO1_PADDING = 0
-export ECO1_FAR     = 20
-export ECO1_ROOM    = 30
+# cells under it step aside by up to twice ECO1_ROOM um; each cell that
+# a spot covers counts as ECO1_MOVE_COST um of distance.
+export ECO1_PADDING   = 0
+export ECO1_FAR       = 20
+export ECO1_ROOM      = 30
+export ECO1_MOVE_COST = 8
 
 # The loads of a new cell weigh this many times its inputs in its plan.
-export ECO1_LOAD_WEIGHT = 4
+# At 1 the plan is the least half-perimeter wire length. With the copied
+# gates reading the repeated copies of their inputs near the logic they
+# join, a trial at 4 placed 147 new cells over 20 um from their plans
+# (43 at 1), moved 258 cells to make room (160) and did not route clean
+# in the detailed router (2,281 markers after 15 passes).
+export ECO1_LOAD_WEIGHT = 1
+
+# Rounds of repair on the placement estimate, each legalized with room
+export ECO1_PLACE_ROUNDS = 2
 
 ECO1_STAGE_FILES = flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl $(SDC_FUNC)
 
@@ -70,7 +80,7 @@ eco1-base:
 
 eco1-patch: eco1-base eco1-synth
 	$(call stage,6_route,$(ECO1_START) $(ECO1_DIR)/1_synth.v $(ECO1_STAGE_FILES) flow/eco1_dump.tcl \
-	    flow/eco1_cones.py flow/eco1.tcl flow/eco1_antennas.tcl,ECO1_% ECO_% ROUTE_% CTS_CLUSTER_SIZE,6_route.odb,$(OPENROAD) flow/eco1.tcl)
+	    flow/eco1_cones.py flow/eco1.tcl flow/eco1_antennas.tcl flow/eco1_room.tcl,ECO1_% ECO_% ROUTE_% CTS_CLUSTER_SIZE,6_route.odb,$(OPENROAD) flow/eco1.tcl)
 
 # The repair stage of release 1.0, with the ECO's antenna diodes. It
 # legalizes with PLACE_PADDING, and its checks fail on the new cells
@@ -79,7 +89,7 @@ eco1-patch: eco1-base eco1-synth
 eco1-repair: export PLACE_PADDING = $(ECO1_PADDING)
 eco1-repair: export ECO_ROUNDS = 4
 eco1-repair: eco1-patch
-	$(call stage,6_eco,$(ECO1_DIR)/6_route.odb $(ECO1_STAGE_FILES) flow/eco.tcl flow/eco1_antennas.tcl flow/eco1_repair.tcl,ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco1_repair.tcl)
+	$(call stage,6_eco,$(ECO1_DIR)/6_route.odb $(ECO1_STAGE_FILES) flow/eco.tcl flow/eco1_antennas.tcl flow/eco1_room.tcl flow/eco1_repair.tcl,ECO_% ECO1_FAR ECO1_ROOM ECO1_MOVE_COST ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco1_repair.tcl)
 
 eco1-final: eco1-repair
 	$(call stage,6_final,$(ECO1_DIR)/6_eco.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)

@@ -189,31 +189,45 @@ global_connect
 # Planned places
 # ------------------------------------------------------------------
 
-# Each new cell is planned at the mean of the pins that it connects,
-# new cells included, found by a few rounds of averaging from the
-# placed pins alone. Clock and scan pins are left out. The loads weigh
-# ECO1_LOAD_WEIGHT times as much as the inputs, so that a cone gathers at
-# the registers it feeds: with equal weights the binner's new match gates
-# spread along the 900 um from the register file to the binner, each
-# driving a long stretch, and setup read -7.8 ns once extracted.
+# Each new cell is planned where its nets' half-perimeter wire length is
+# least given the places of the others: for each of its nets the box of
+# the net's other pins is taken, and the cell goes to the middle of the
+# median range of those boxes' edges, in x and y apart. The new cells'
+# plans are found by rounds over the patch, each using the latest plans.
+# Clock and scan pins are left out. A plan at the mean of the pins
+# instead pulled a cone that fans in from registers at the east end of
+# the tag band (the tag path's source IDs and the source registers) and
+# drives one net to the binner at the west end into the middle of the
+# band: the new mask registers stood 600 um from the gates they feed,
+# and R21 missed setup at slow by 4.5 ns on such paths. Each load pin
+# counts ECO1_LOAD_WEIGHT times.
 proc pin_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc median_range_middle {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set low [lindex $values [expr {($count - 1) / 2}]]
+    set high [lindex $values [expr {$count / 2}]]
+    return [expr {($low + $high) / 2.0}]
 }
 
 foreach inst $added {
     set planned($inst) {}
 }
 for {set round 0} {$round < 20} {incr round} {
+    set change 0.0
     foreach inst $added {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
+        set edges_x {}
+        set edges_y {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
             if {[llength [$net getITerms]] > 40} continue
             set weight [expr {[$iterm isOutputSignal] ? $::env(ECO1_LOAD_WEIGHT) : 1}]
+            set box {}
             foreach other [$net getITerms] {
                 set cell [$other getInst]
                 if {$cell eq $inst} continue
@@ -223,23 +237,33 @@ for {set round 0} {$round < 20} {incr round} {
                 } else {
                     lassign [pin_point $other] x y
                 }
-                set sum_x [expr {$sum_x + $weight * $x}]
-                set sum_y [expr {$sum_y + $weight * $y}]
-                incr count $weight
+                if {$box eq {}} {
+                    set box [list $x $y $x $y]
+                } else {
+                    lassign $box x0 y0 x1 y1
+                    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+                }
+            }
+            if {$box eq {}} continue
+            lassign $box x0 y0 x1 y1
+            for {set copy 0} {$copy < $weight} {incr copy} {
+                lappend edges_x $x0 $x1
+                lappend edges_y $y0 $y1
             }
         }
-        if {$count} {
-            set mean($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        if {[llength $edges_x]} {
+            set plan [list [median_range_middle $edges_x] [median_range_middle $edges_y]]
+            if {$planned($inst) ne {}} {
+                lassign $planned($inst) old_x old_y
+                set change [expr {$change + abs([lindex $plan 0] - $old_x) + abs([lindex $plan 1] - $old_y)}]
+            }
+            set planned($inst) $plan
         }
     }
-    foreach inst $added {
-        if {[info exists mean($inst)]} {
-            set planned($inst) $mean($inst)
-        }
-    }
+    puts [format "plan round %d: plans moved %.1f um in all" $round [expr {$change / [$block getDbUnitsPerMicron]}]]
 }
 
-# A mean that falls on an SRAM or its keep-out moves to the nearest edge
+# A plan that falls on an SRAM or its keep-out moves to the nearest edge
 # of that blockage, so that the plan is a place that rows can hold.
 set blocked {}
 foreach blockage [$block getBlockages] {
@@ -277,16 +301,57 @@ proc placeable {point} {
     return [list $x $y]
 }
 
+set units [$block getDbUnitsPerMicron]
+proc set_at_plan {inst} {
+    lassign $::planned($inst) x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+}
+
 foreach inst $added {
     if {$planned($inst) eq {}} {
         error "new cell [$inst getName] connects no placed cell"
     }
     set planned($inst) [placeable $planned($inst)]
-    lassign $planned($inst) x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
-    $inst setPlacementStatus PLACED
+}
+
+# The new registers are 16.8 um wide, and gaps that wide are rare in the
+# tag band: in a trial with these plans the legalizer found none within
+# 500 um for three of them. They get room beside their plans first
+# (flow/eco1_room.tcl). The legalizer also places cells that have no
+# place yet, so the other new cells wait, held, inside the first SRAM's
+# outline, where no row runs.
+source flow/eco1_room.tcl
+set start_places [dict create]
+foreach inst [$block getInsts] {
+    dict set start_places $inst [$inst getLocation]
+}
+set register_targets [dict create]
+foreach inst $new_flops {
+    set_at_plan $inst
+    dict set register_targets $inst $planned($inst)
+}
+set waiting_place ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        set waiting_place [list [expr {[$box xMin] + 10 * $units}] [expr {[$box yMin] + 10 * $units}]]
+        break
+    }
+}
+foreach inst $added {
+    if {$inst ni $new_flops} {
+        $inst setLocation {*}$waiting_place
+        $inst setPlacementStatus LOCKED
+    }
+}
+set register_room [eco1_make_room $register_targets $added 1]
+foreach inst $added {
+    if {$inst ni $new_flops} {
+        set_at_plan $inst
+    }
 }
 
 # ------------------------------------------------------------------
@@ -337,127 +402,26 @@ proc far_cells {} {
 # Room for far cells
 # ------------------------------------------------------------------
 
-# Where the rows near a plan hold no gap wide enough, as for the new
-# registers in the tag band, a far cell is set at the nearest spot within
-# ECO1_ROOM um of its plan that covers only logic cells, and those step
-# aside to the nearest free sites. Registers, clock cells, ties, macros
-# and the other new cells stay. Each cell that moves is listed in the
+# A cell still over ECO1_FAR um from its plan gets room beside it
+# (flow/eco1_room.tcl). Registers, clock cells, ties, macros and the
+# other new cells stay; each logic cell that steps aside is listed in the
 # report.
 set far_first [llength [far_cells]]
-set origin [dict create]
-foreach inst [$block getInsts] {
-    dict set origin [$inst getName] [$inst getLocation]
+set targets [dict create]
+foreach inst $added {
+    dict set targets $inst $planned($inst)
 }
-
-proc movable {inst} {
-    set master [$inst getMaster]
-    return [expr {![info exists ::planned($inst)] && [$master getType] eq "CORE"
-        && [$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE_N] eq "NULL"
-        && ![string match sg13g2_tie* [$master getName]] && ![string match clk* [$inst getName]]}]
-}
-
-# Cells by row, for the overlap search
-set rows [dict create]
-foreach row [$block getRows] {
-    dict set rows [[$row getBBox] yMin] $row
-}
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-
-proc spot_is_free {y x0 x1} {
-    if {![dict exists $::by_row $y]} {
-        return 1
-    }
-    foreach entry [dict get $::by_row $y] {
-        lassign $entry a b inst
-        if {$b <= $x0 || $a >= $x1} continue
-        if {![movable $inst]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc blocked_spot {x0 y0 x1 y1} {
-    foreach box $::blocked {
-        lassign $box a b c d
-        if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set room [expr {$::env(ECO1_ROOM) * $units}]
-set firm {}
-foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} [far_cells]] {
-    lassign $planned($inst) plan_x plan_y
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    dict for {y row} $rows {
-        set box [$row getBBox]
-        set row_y [expr {$y + [$box dy] / 2.0}]
-        if {abs($row_y - $plan_y) > $room} continue
-        set site [[$row getSite] getWidth]
-        set first [expr {max([$box xMin], $plan_x - $room - $width / 2.0)}]
-        set first [expr {[$box xMin] + int(ceil(($first - [$box xMin]) / $site)) * $site}]
-        for {set x0 $first} {$x0 + $width <= min([$box xMax], $plan_x + $room + $width / 2.0)} {incr x0 $site} {
-            set distance [expr {abs($x0 + $width / 2.0 - $plan_x) + abs($row_y - $plan_y)}]
-            if {$best ne "" && $distance >= $best_distance} continue
-            if {[blocked_spot $x0 $y [expr {$x0 + $width}] [expr {$y + [$box dy]}]]} continue
-            if {![spot_is_free $y $x0 [expr {$x0 + $width}]]} continue
-            set best [list $row $x0 $y]
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} continue
-    lassign $best row x0 y
-    $inst setLocationOrient [$row getOrient]
-    $inst setLocation $x0 $y
-    $inst setPlacementStatus FIRM
-    lappend firm $inst
-    dict lappend by_row $y [list $x0 [expr {$x0 + $width}] $inst]
-}
-
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![movable $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-# The cells that step aside may go twice as far as the search reached.
-# Where even that fails, every cell goes back to its first-pass place.
-set reach [expr {2 * $::env(ECO1_ROOM)}]
-set room_failed [catch {detailed_placement -max_displacement [list $reach $reach]} room_problem]
-if {$room_failed} {
-    puts "room pass failed: $room_problem"
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $origin $name]} {
-            $inst setPlacementStatus PLACED
-            $inst setLocation {*}[dict get $origin $name]
-        }
-    }
-}
-foreach inst [concat $held $firm] {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+set room [eco1_make_room $targets $added]
+set room_failed [expr {[dict get $register_room failed] || [dict get $room failed]}]
 set moved {}
-foreach inst [$block getInsts] {
-    if {[info exists planned($inst)]} continue
-    set name [$inst getName]
-    if {[dict exists $origin $name] && [dict get $origin $name] ne [$inst getLocation]} {
-        lassign [dict get $origin $name] x0 y0
-        lassign [$inst getLocation] x1 y1
-        lappend moved [list $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]]
-    }
+dict for {inst location} $start_places {
+    if {[info exists planned($inst)] || $location eq [$inst getLocation]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moved [list [$inst getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]]
 }
+set moved [lsort -index 0 $moved]
+check_placement -verbose
 
 set report [open [build_path 6_eco1_place.rpt] w]
 puts $report [format "%-52s %-18s %10s %10s %10s" cell master planned_x planned_y distance]
@@ -705,32 +669,60 @@ puts [exec cat [build_path 6_eco1_scan.rpt]]
 
 # Slew, load and setup of the new nets are repaired on placement
 # estimates before they are routed, and only the new cells and the
-# repair's own buffers are legalized.
-estimate_parasitics -placement
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![info exists planned($inst)]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement -max_displacement {500 500}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# repair's own buffers are legalized, with room made beside their
+# targets for those that legalization sends far. Timing is estimated
+# again on the legal places after each round: in R21 the figure before
+# legalization read +0.211 ns at slow, and its buffers had been
+# legalized up to 300 um away. Up to ECO1_PLACE_ROUNDS rounds run while
+# setup or a rule misses.
 set report [open [build_path 6_eco1_repair.rpt] w]
+estimate_parasitics -placement
+puts $report "placed, placement estimate"
 write_slack_rows $report
-close $report
-puts [exec cat [build_path 6_eco1_repair.rpt]]
+puts $report [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
+puts $report [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+puts $report ""
+set repair_moved {}
+for {set round 1} {$round <= $::env(ECO1_PLACE_ROUNDS)} {incr round} {
+    if {[sta::worst_slack_cmd max] >= 0 && [sta::max_slew_violation_count] == 0
+        && [sta::max_capacitance_violation_count] == 0} break
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    set held {}
+    set free {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $masters $name] && ![info exists planned($inst)]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        } else {
+            lappend free $inst
+        }
+    }
+    set room [eco1_legalize $free -max_displacement {500 500}]
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set repair_moved [concat $repair_moved [dict get $room moved]]
+    estimate_parasitics -placement
+    puts $report "repair round $round, legalized, placement estimate"
+    write_slack_rows $report
+    puts $report [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
+    puts $report [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+    puts $report [format "%-24s %10d" "cells over $::env(ECO1_FAR) um" [dict get $room far]]
+    puts $report [format "%-24s %10d" "  after the room pass" [dict get $room left]]
+    puts $report [format "%-24s %10d" "cells moved for room" [llength [dict get $room moved]]]
+    puts $report ""
+    flush $report
+}
+flush $report
 
 # ------------------------------------------------------------------
 # Routing
@@ -748,6 +740,24 @@ dict for {name pins} [net_signatures] {
 }
 global_route -end_incremental -allow_congestion
 global_connect
+
+# Timing on the global route, where ideas are judged before the detailed
+# router runs. With ECO1_UNTIL = global_route the stage ends here and
+# writes 6_eco1_grt.odb.
+estimate_parasitics -global_routing
+puts $report "global route, global-route estimate"
+write_slack_rows $report
+puts $report [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
+puts $report [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+puts $report [format "%-24s %10d" "nets routed again" [llength $changed]]
+close $report
+puts [exec cat [build_path 6_eco1_repair.rpt]]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > [build_path 6_eco1_grt_paths.rpt]
+if {[info exists ::env(ECO1_UNTIL)] && $::env(ECO1_UNTIL) eq "global_route"} {
+    write_db [build_path 6_eco1_grt.odb]
+    exit
+}
 
 proc route_details {} {
     detailed_route \

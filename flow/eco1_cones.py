@@ -382,7 +382,9 @@ def main():
     def constant(value):
         return not value.any() or not (~value).any()
 
-    # Equivalent nets of the database, a driver other than a buffer first
+    # Equivalent nets of the database, a driver other than a buffer first.
+    # Each entry also keeps every other net of the same value, such as the
+    # copies that the repeaters of a long net drive, for near().
     def equivalents(values, excluded=()):
         table = {}
         for net in sorted(values):
@@ -392,9 +394,36 @@ def main():
             key = value.tobytes()
             source = old.driver.get(net, ("", ""))
             rank = 1 if source[0] and is_buffer(old.cells[source[0]]) else 0
-            if key not in table or rank < table[key][0]:
-                table[key] = (rank, net)
+            if key not in table:
+                table[key] = (rank, net, [net])
+            else:
+                table[key][2].append(net)
+                if rank < table[key][0]:
+                    table[key] = (rank, net, table[key][2])
         return table
+
+    # The net of an entry that runs nearest to a point of the layout. A
+    # copied gate reads the copy of its input that a repeater of release
+    # 1.0 brings near the logic it joins, not the register output at the
+    # far end: R21 read the source registers and the tag path's source IDs
+    # at the east end of the tag band for gates by the binner at its west
+    # end, and missed setup by 4.5 ns.
+    def net_points(net):
+        cells = [old.driver.get(net, ("", ""))[0]] + [cell for cell, _ in old.loads.get(net, ())]
+        return [old.location[cell] for cell in cells if cell in old.location]
+
+    def near(entry, point):
+        if point is None or len(entry[2]) == 1:
+            return entry[1]
+        best = None
+        for net in entry[2]:
+            points = net_points(net)
+            if not points:
+                continue
+            distance = min(abs(x - point[0]) + abs(y - point[1]) for x, y in points)
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        return entry[1] if best is None else best[1]
 
     # Sinks: inputs of registers, latches, clock gates and macros, other
     # than clocks and the scan pins that only the database has
@@ -512,14 +541,15 @@ def main():
         counter[0] += 1
         return f"{PREFIX}_{kind}_{counter[0]}"
 
-    def old_net_for(net):
+    def old_net_for(net, point=None):
         # The database net that carries the new netlist's net, made first
-        # where none does.
+        # where none does. Of equal nets, the one nearest the point that
+        # the copied logic serves.
         if net in new_nets:
             return new_nets[net]
         value = new_values.get(net)
         if value is not None and not constant(value) and value.tobytes() in equivalent:
-            new_nets[net] = equivalent[value.tobytes()][1]
+            new_nets[net] = near(equivalent[value.tobytes()], point)
             return new_nets[net]
         source = new.driver.get(net)
         if source is None:
@@ -547,7 +577,7 @@ def main():
             input_net = new.pins.get((cell, input_pin))
             if input_net is None:
                 fail(f"input {input_pin} of {cell} is open")
-            connect(copy, input_pin, old_net_for(input_net))
+            connect(copy, input_pin, old_net_for(input_net, point))
         return name
 
     created = set()
@@ -592,7 +622,8 @@ def main():
     equivalent = equivalents(final_values, excluded=downstream)
     released = []
     for net, old_net, inverted in points:
-        target = old_net_for(net)
+        driver = old.driver.get(old_net, ("", ""))[0]
+        target = old_net_for(net, old.location.get(driver))
         if inverted:
             inverter = fresh("cell")
             output = fresh("net")
@@ -618,7 +649,7 @@ def main():
         if numpy.array_equal(new_values[net], final_values[old_net]):
             continue
         changed.append((cell, pin))
-        target = old_net_for(net)
+        target = old_net_for(net, old.location.get(cell))
         commands.append(f"disconnect {quoted(cell)} {pin}")
         old.loads[old_net].discard((cell, pin))
         released.append(old_net)
