@@ -18,3 +18,22 @@ tsync,synth_cells,32393
 tsync,timed_endpoints,13768
 tsync,track_cycles_at_two_lanes,1201.5
 tsync,wire_length_um,2.28485e+06
+tsync_eco1,acquire_cycles_at_two_lanes,12137.5
+tsync_eco1,bench_acquire_cycles,24275
+tsync_eco1,bench_binner_drops,0
+tsync_eco1,bench_lanes,1
+tsync_eco1,bench_track_cycles,2403
+tsync_eco1,cell_area_um2,510354
+tsync_eco1,core_area_um2,1.83993e+06
+tsync_eco1,die_area_um2,1.8823e+06
+tsync_eco1,excepted_endpoints,510
+tsync_eco1,exceptions,10
+tsync_eco1,hold_slack_ns,0.050664
+tsync_eco1,max_delays_ns,26.1
+tsync_eco1,period_ns,8.7
+tsync_eco1,power_mw,35.2963
+tsync_eco1,setup_slack_ns,0.333742
+tsync_eco1,synth_cells,32268
+tsync_eco1,timed_endpoints,13828
+tsync_eco1,track_cycles_at_two_lanes,1201.5
+tsync_eco1,wire_length_um,2.34144e+06
