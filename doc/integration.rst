@@ -853,11 +853,11 @@ integration.
 10 Release 1.1
 ==============
 
-Release 1.1 is run R21, the source-mask ECO on R20's database. Its outline,
+Release 1.1 is run R22, the source-mask ECO on R20's database. Its outline,
 pins, pin order and LEF equal release 1.0's, and its Liberty models are in
 ``views/eco1/``. Sections 1 to 9 hold for it except where this section
-says otherwise. Release 1.1 is not signed off: setup at the slow corner
-misses by 4.504 ns in the flow's final report (section 10.4).
+says otherwise. R21, an earlier layout of the same change, missed setup
+and is superseded.
 
 10.1 Register map
 -----------------
@@ -888,12 +888,12 @@ Table 17 gives the registers that changed. Software written for release
 ----------------
 
 The 12 mask registers are spliced into chain 2, between
-``u_regs/loss_count[1]`` and ``u_regs/valid_shift[0]``, both clk_core
-registers of the register file. Table 18 gives the chain lengths of R21.
+``u_regs/write_data[22]`` and ``u_regs/write_data[17]``, both clk_core
+registers of the register file. Table 18 gives the chain lengths of R22.
 The longest chain now sets the load of the row at 3,108 shift cycles
 (155.4 us at 50 ns).
 
-.. list-table:: Table 18. Scan chains, run R21
+.. list-table:: Table 18. Scan chains, run R22
    :header-rows: 1
    :widths: 12 22 22 26 18
 
@@ -906,24 +906,24 @@ The longest chain now sets the load of the row at 3,108 shift cycles
      - 764
      - 2
      - 3,056
-     - R21
+     - R22
    * - 1
      - 765
      - 0
      - 3,060
-     - R21
+     - R22
    * - 2
      - 777
      - 2
      - 3,108
-     - R21
+     - R22
    * - 3
      - 765
      - 2
      - 3,060
-     - R21
+     - R22
 
-``make eco1-scan-sim`` traced these chains on R21's final database and
+``make eco1-scan-sim`` traced these chains on R22's final database and
 ended SCAN PASS: every chain shifts its bits out unchanged after its own
 length, three patterns with 1 in every synchronizer flop unload all 3,071
 bits as predicted, and a 0 in either core synchronizer stage resets all
@@ -936,9 +936,9 @@ registers), as section 5.2 describes.
 The new registers hang on two new leaves of six registers each, copies of
 neighbouring leaf buffers driven from those buffers' own input nets, so
 every leaf keeps eight sinks or fewer. Tables 19 and 20 give the latency
-and the hop slack of R21 in the form of Tables 4 and 6.
+and the hop slack of R22 in the form of Tables 4 and 6.
 
-.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R21, clock check (ns)
+.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R22, clock check (ns)
    :header-rows: 1
    :widths: 14 18 14 24 16 14
 
@@ -949,25 +949,25 @@ and the hop slack of R21 in the form of Tables 4 and 6.
      - clk_ring insertion
      - Run
    * - slow
-     - 2.070
-     - 0.382
-     - 1.812 to 1.869
-     - 1.596
-     - R21
+     - 2.063
+     - 0.375
+     - 1.810 to 1.856
+     - 1.482
+     - R22
    * - typical
-     - 1.327
-     - 0.261
-     - 1.157 to 1.194
-     - 1.006
-     - R21
+     - 1.326
+     - 0.259
+     - 1.156 to 1.184
+     - 0.939
+     - R22
    * - fast
-     - 0.909
-     - 0.179
-     - 0.794 to 0.827
-     - 0.684
-     - R21
+     - 0.922
+     - 0.192
+     - 0.793 to 0.820
+     - 0.647
+     - R22
 
-.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R21 (ns)
+.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R22 (ns)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -978,33 +978,39 @@ and the hop slack of R21 in the form of Tables 4 and 6.
      - Hold, fast
      - Run
    * - tag
-     - 5.312
-     - 0.924
-     - 7.236
-     - 0.306
-     - R21
+     - 5.293
+     - 0.913
+     - 7.235
+     - 0.308
+     - R22
    * - scan
      - 6.162
      - 1.546
-     - 7.507
-     - 0.618
-     - R21
+     - 7.504
+     - 0.621
+     - R22
    * - ring
-     - 33.528
-     - 2.107
-     - 37.408
-     - 0.774
-     - R21
+     - 33.650
+     - 2.025
+     - 37.443
+     - 0.716
+     - R22
 
 The insertion delays are the late arrivals with the 5% OCV derate, and the
-port-register spread is 0.057 ns at slow, within the specification's
-0.1 ns. The clk_ring insertion at slow is 0.122 ns above R20's.
+port-register spread is 0.046 ns at slow, within the specification's
+0.1 ns.
 
 10.4 Open items of release 1.1
 ------------------------------
 
-Release 1.1 misses setup at the slow corner by 4.504 ns on 67 endpoints,
-between the mask registers and the binner's FIFO, and 12 pins exceed the
-1 ns slew limit, so it must not be integrated as it stands. Its LEF, pins
-and outline equal release 1.0's, so a later layout of the same change can
-replace it in the row without other work.
+The macro carries no metal or active fill, in release 1.0 as in 1.1. The
+kit's density deck on the GDS of R20 and R22 read Activ at 34.2% (minimum
+35%), Metal1 to Metal5 at 18% to 32% (minimum 35%), TopMetal1 at 5.9% and
+TopMetal2 at 0% (minimum 25%), over the whole outline. The chip's fill
+must cover the macro's area.
+
+The kit's antenna deck with diodes left out of the count (the strict copy
+of 'signoff help closing') marks four nets into SRAM inputs, the same in
+R20 and R22, at cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against
+a limit of 200. The one at 270.8 enters ``u_fft/u_fft_bank1``. The
+sign-off command's antenna check passed on both layouts.

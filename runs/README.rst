@@ -226,12 +226,23 @@ router's markers.
      - n/a (incremental route)
      - 0
      - 514,206
+   * - R22
+     - 2026-12-26
+     - source-mask ECO on R20's final database with near inputs and room,
+       through GDS and sign-off
+     - +0.334
+     - 0.000
+     - +0.174 (fast +0.066)
+     - n/a (incremental route)
+     - 0
+     - 510,354
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
 ``r8_routed.rst``, ``r9_r11_ports_and_sign_off.rst``,
 ``r10_parasitic_correlation.rst``, ``r11b_r15_closure.rst``,
-``r17_r19_repair_and_ports.rst`` and ``r21_eco1_source_masks.rst``, and
+``r17_r19_repair_and_ports.rst``, ``r21_eco1_source_masks.rst`` and
+``r22_eco1_room.rst``, and
 ``seam_drc.rst`` records the seam DRC of R20's GDS. The sign-off
 command's recorded figures are in ``signoff.csv``.
 Overflow of R5 is not given because the tree stage does not route. R9's
