@@ -133,7 +133,7 @@ is 0, and ID reads 0x54530101 (Ports and Registers, section 4.2). With the
 masks at their reset value the macro behaves as release 1.0. Its layout is
 run R22, built by the flow of commit 26110c4. R21, the first layout of the
 same patch by the flow of commit 262c6ba, missed setup and is superseded
-(section 2.4).
+(section 2.5). Release 1.1 is commit 23f98b3 (section 2.4).
 
 2.1 How the ECO is built
 ------------------------
@@ -232,7 +232,26 @@ and the IR feed points. The sign-off DRC reads the SRAMs as black boxes;
 the seam DRC reads their layouts. Density and the strict antenna deck are
 outside the sign-off (choshi-TSYNC Integration Notes, section 10.4).
 
-2.4 R21
+2.4 Release commit and fresh clone
+-----------------------------------
+
+Release 1.1 is commit 23f98b3, R22 with its flow (commit 26110c4), its
+frozen exceptions, views, record and pending list (commit 9e026ba) and
+these notes. A fresh clone of 23f98b3 with an empty build folder and the
+locked limits beside it ran ``make signoff`` at eight threads in 1 hour 52
+minutes 45 seconds of wall time, with the exit status 0. It rebuilt R20 from
+the RTL and ended ``SIGNOFF PASS tsync: 32 passed; not applicable: frozen,
+levels``, with faults 10 of 10, the record 21 of 21 and all seven own checks
+passing. It then built the ECO on that database, and ``make eco1-frozen``
+found the committed exceptions up to date. The ECO's sign-off ended
+``SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels``, with the
+frozen check 7 of 7, the ECO's bounds, faults 8 of 8 and the record 21 of
+21, and its own checks all passed. The clone's final DEF files of R20 and
+R22 and the ECO's placement, repair and final reports equal those of the
+build folder byte for byte. The commits after 23f98b3 change only the
+README, these notes and the run records.
+
+2.5 R21
 -------
 
 R21 laid the same patch into R20 with the flow of commit 262c6ba and

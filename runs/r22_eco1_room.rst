@@ -299,3 +299,18 @@ byte. The GDS files differ in 3,408 bytes, every one of them inside
 the date fields of the library and cell headers. The clone's sign-off of
 the ECO was stopped, because at that commit the record and pending list of
 release 1.1 were still R21's.
+
+8. Fresh clone of the release commit
+====================================
+
+A fresh clone of commit 23f98b3 with an empty build folder and the locked
+limits beside it ran ``make signoff`` at eight threads, 1 hour 52 minutes
+45 seconds of wall time, exit status 0. Its stage times: placement 461 s,
+tree 544 s, routing 1,264 s, repair 423 s; then the ECO's patch stage
+623 s and repair stage 729 s. The sign-off of R20 with the release bars
+ended ``SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels``,
+and the ECO's ``SIGNOFF PASS tsync_eco1: 33 passed; not applicable:
+levels``; the own checks of both passed. ``make eco1-frozen`` found the
+committed exceptions up to date, and the final DEF files of both layouts
+and the ECO's ``6_eco1_place.rpt``, ``6_eco.rpt`` and ``6_final.rpt`` equal
+this build's byte for byte.

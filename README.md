@@ -135,6 +135,13 @@ the eight fault patches of the changed logic, the rebuilt views, the frozen
 table and the ECO's bounds. A run with `--record` at commit 26110c4 wrote
 the ECO's figures to `runs/signoff.csv` first.
 
+Release 1.1 is commit 23f98b3 (choshi-TSYNC Releases, section 2.4). A fresh
+clone of it, with an empty `build/` and the locked limits beside it, ran
+`make signoff` in 1 hour 53 minutes: R20 rebuilt from the RTL ended
+`SIGNOFF PASS tsync: 32 passed`, the ECO on it ended `SIGNOFF PASS
+tsync_eco1: 33 passed`, all own checks of both passed, and the final DEF
+files equal those of R20 and R22 byte for byte.
+
 ## RTL freeze
 
 The RTL is frozen at commit 7f24c02. Later RTL changes need a reason from a
@@ -236,7 +243,8 @@ bench and cases (eleven runs, coverage 99.1% of lines, mutants 29 of 30 and
 copy, the functional patch proved equal to the resynthesized RTL, and the
 layout of R22 through GDS with its views (the LEF equals release 1.0's),
 signed off with the release bars, with its own checks, the frozen check and
-the ECO's bounds, and the scan simulation.
+the ECO's bounds, the scan simulation, and `make signoff` passing for both
+releases from a fresh clone of the release commit 23f98b3.
 
 Open, and known weaknesses:
 
