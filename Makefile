@@ -9,6 +9,7 @@ include flow/settings.mk
 include flow/handoff.mk
 include flow/correlation.mk
 include flow/eco1.mk
+include flow/l2.mk
 
 export BUILD_DIR ?= build/tsync
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -263,6 +264,10 @@ export HOLD_SHARE_MAX_PCT    = 8
 export LIBERTY_TOLERANCE_NS  = 0.1
 export OCV_DERATE            = 0.05
 
+# Highest cumulative metal-to-gate ratio that may stand in the strict
+# antenna check, against the kit's limit of 200
+export ANTENNA_STRICT_TOLERANCE = 220
+
 # Hold buffers by the names that repair_timing gives them, and every
 # delay cell
 export HOLD_BUFFER_NAMES   = hold[0-9]*
@@ -280,7 +285,7 @@ define check_session
 grep -v '^\[INFO' $(CHECK_DIR)/$(1).log || true;
 endef
 
-.PHONY: clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources own-checks
+.PHONY: clock-check hold-share topmetal2 liberty-compare abutment seam-drc antenna-strict ir-sources own-checks
 
 # Insertion delay, skew and port-branch spread in each mode and corner,
 # and the slew at every pin of the clock networks where a mode's SDC
@@ -335,6 +340,16 @@ seam-drc:
 	$(call check_session,seam_drc,$(PYTHON_EXE) flow/checks/seam_drc.py --gds $(FINAL_GDS) --top $(DESIGN) \
 	    --lef $(MODEL_LEF) --copies $(SEAM_COPIES) --half-width $(SEAM_HALF_WIDTH) --threads $(CHECK_THREADS) \
 	    --out $(CHECK_DIR)/seam_drc) \
+	exit $$status
+
+# The kit's antenna rules, with a diode counted on a layer only when it
+# joins the net at or below that layer. The kit's own deck also counts a
+# diode that only a higher metal reaches. The deck run stops after 90
+# minutes.
+antenna-strict:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call check_session,antenna_strict,$(PYTHON_EXE) flow/checks/antenna_strict.py --gds $(FINAL_GDS) --top $(DESIGN) \
+	    --threads $(CHECK_THREADS) --out $(CHECK_DIR)/antenna_strict) \
 	exit $$status
 
 # The feed points are committed. This writes them afresh and replaces

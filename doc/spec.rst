@@ -1962,3 +1962,118 @@ Table 28 lists the hand-off views.
    * - SDC
      - sign-off
      - constraints of the ``func`` and ``shift`` modes
+
+
+15 Two-lane derivative
+======================
+
+15.1 Design
+-----------
+
+The derivative ``tsync_l2`` has the function of release 1.1 with both
+butterfly lanes, so that its correlations meet 15,000 and 2,000 cycles
+without scaling. Its sources are the frozen RTL with the source-mask patch of
+release 1.1 and the derivative's own patch ``l2/lanes.patch`` applied to a
+copy by ``make l2-source``. That patch sets ``LANES`` to 2 and keeps each
+lane's pass-setting registers (``pass_shift``, ``pass_mode``, the keep and
+negate flags and the rounding code) apart with a keep attribute. Without it,
+flat synthesis merges the two lanes' copies into one register that drives
+both lanes across the lane band. The copy's design description defines
+``TSYNC_LANES`` as 2 for the testbench, and the two-lane case files are
+written into the copy by the case generator.
+
+Ports, pin order, modes and clocks are those of sections 2 and 3. The
+derivative is signed off at level ``tsync_l2`` and is used four times in a
+row like release 1.x. Copies of the two kinds never abut, because their
+heights differ.
+
+15.2 First synthesis
+--------------------
+
+Table 29 gives the first synthesis of the derivative with the release 1.0
+synthesis script (``make l2-synth``), counted as for Table 2.
+
+.. list-table:: Table 29. First synthesis at two lanes
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Cells
+     - 48,792
+   * - Buffers, ties
+     - 10,193, 2
+   * - Cells without buffers and ties
+     - 38,597
+   * - Registers
+     - 3,861
+   * - Standard-cell area after buffer removal and scan insertion
+     - 556,868 um2
+
+15.3 Outline
+------------
+
+The outline follows the steps of section 12.1 with one more blocked area.
+The rows between the twiddle table's east keep-out and the core edge are
+closed to placement (section 12.2), and at two lanes that strip is about
+97 um wide, so it is counted with the SRAMs and keep-outs. The core width w
+then sets the strip's area, ``(w + 7.68 um - 1,728.08 um) x 436.6 um``,
+and the core is solved for ``A_cells / 0.52`` of placeable area. Table 30
+sets the derivative's outline beside that of release 1.x.
+
+.. list-table:: Table 30. Outline of release 1.x and the derivative
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Release 1.x
+     - Derivative
+   * - Standard-cell area after scan insertion
+     - 389,900 um2
+     - 556,868 um2
+   * - Blocked area (SRAMs and keep-outs in the core)
+     - 1,079,150 um2
+     - 1,079,150 um2
+   * - Strip east of the twiddle table
+     - not counted
+     - 42,298 um2
+   * - Core, width x height
+     - 1,655.5 um x 1,103.8 um
+     - 1,817.3 um x 1,209.6 um
+   * - Die, width x height
+     - 1,670.9 um x 1,118.9 um
+     - 1,832.6 um x 1,224.7 um
+   * - Utilization of the placeable area
+     - 52.1 %
+     - 51.7 %
+
+The derivative's figures come from its floorplan stage (``make l2-floorplan``,
+report ``2_floorplan.rpt``) and its floorplan check (``make l2-check``),
+which holds the die to these values and the utilization to 52% within one
+point.
+
+15.4 Channels and bands
+-----------------------
+
+The rows of Table 25 stay, and every FFT bank faces the lane band, so the
+256 bits that the lanes read and write each cycle never leave it. Metal5
+runs east to west, and the banks block Metal1 to Metal4, so a net between
+the lane band and the tag band crosses the middle row only in the channel
+between banks 2 and 3 or in the pocket east of the row. The channel is
+sized from the vertical tracks that these nets need. Metal2 and Metal4
+have a track every 0.48 um, and the global router keeps 50% of Metal2 and
+5% of Metal4 free, which leaves 3.0 tracks per um. The plan counted about
+440 crossing nets at two lanes. At 80% of the tracks they need about
+180 um, and the channel is set to that width in both rows, so that the
+clock trunk runs straight down both channels. The north row then ends
+1,728.1 um from the west core edge, and the twiddle table still fits.
+
+The bands share the 578.7 um that the rows leave. Each holds its logic at
+the same density, with the keep-outs, the twiddle table's reach into the
+lane band and the closed strip deducted. The first placement of the
+derivative (run R23, on a lower trial outline) put 439,206 um2 of cells in
+the lane band and 137,722 um2 in the tag band, which gives a lane band of
+431 um and a tag band of 148 um at about 62% density. The tag band must
+still hold the 68 edge pins, so their pitch closes to five Metal3 tracks
+(2.10 um). They lie from 202.44 um to 343.14 um above the south edge, and
+``views/l2/pin_order.csv`` gives every offset.

@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------
+# l2.mk    two-lane derivative tsync_l2
+# ------------------------------------------------------------------
+
+# Included ahead of the stages, so no rule here may become the default
+# goal. The derivative runs the release 1.0 stage scripts unchanged in
+# its own build folder, with its own sources and settings; releases 1.0
+# and 1.1 keep theirs.
+
+L2_DIR   ?= build/tsync_l2
+L2_SRC   ?= $(L2_DIR)/src
+L2_PATCH  = l2/lanes.patch
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+
+# The frozen RTL, bench, model and cases are copied, the release 1.1
+# patch (source masks) and the derivative's patch (LANES = 2, each lane
+# keeping its own pass-setting registers) are applied, and the cases of
+# both releases are generated at two lanes. The copy's design description
+# names the copy and defines TSYNC_LANES = 2 for the bench.
+.PHONY: l2-source
+l2-source:
+	@rm -rf $(L2_SRC)
+	@mkdir -p $(L2_SRC)
+	@cp -r rtl tb model tests design.json $(L2_SRC)/
+	@patch -s -p1 -d $(L2_SRC) < $(ECO1_PATCH)
+	@patch -s -p1 -d $(L2_SRC) < $(L2_PATCH)
+	@python3 $(L2_SRC)/tests/cases/generate.py --lanes 2 > /dev/null
+	@python3 flow/l2_design.py $(L2_SRC)
+	@echo "l2-source: $(ECO1_PATCH) and $(L2_PATCH) applied to a copy in $(L2_SRC)"
+
+# ------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------
+
+# Outline of the derivative, fixed from its first scan-inserted netlist
+# (run L1) by the specification's procedure: 52% starting utilization,
+# 3:2, long side east-west (choshi-TSYNC Specification, section on the
+# two-lane outline).
+L2_DIE_WIDTH  = 1832.64
+L2_DIE_HEIGHT = 1224.72
+
+# Both FFT rows get the channel that the middle row's crossing nets need
+# in Metal2 and Metal4 tracks, so the clock trunk runs straight down
+# both channels. The bands split the height that the rows leave so that
+# both hold their logic at the same density, and the edge pins close up
+# to five Metal3 tracks to fit the lower tag band (specification,
+# section on the two-lane floorplan).
+L2_CHANNEL    = 180
+L2_LANE_BAND  = 431
+L2_TAG_BAND   = 148
+L2_PIN_TRACKS = 5
+
+L2_VARS = BUILD_DIR=$(L2_DIR) LANES=2 RTL_FILES="$(sort $(wildcard $(L2_SRC)/rtl/*.sv))" \
+          FLOORPLAN_DIE_WIDTH=$(L2_DIE_WIDTH) FLOORPLAN_DIE_HEIGHT=$(L2_DIE_HEIGHT) \
+          FLOORPLAN_CHANNEL=$(L2_CHANNEL) FLOORPLAN_LANE_BAND=$(L2_LANE_BAND) FLOORPLAN_TAG_BAND=$(L2_TAG_BAND) \
+          FLOORPLAN_PIN_TRACKS=$(L2_PIN_TRACKS) \
+          FLOORPLAN_PIN_ORDER=views/l2/pin_order.csv
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# Each release 1.0 stage target, run with the derivative's settings:
+# make l2-synth, l2-floorplan, l2-place, l2-check, l2-cts, l2-route,
+# l2-eco, l2-final, l2-gds, l2-views, l2-scan-sim.
+L2_STAGES = synth floorplan pdn place check cts route eco final gds views scan-sim
+
+.PHONY: $(addprefix l2-,$(L2_STAGES))
+$(addprefix l2-,$(L2_STAGES)): l2-%:
+	@test -d $(L2_SRC)/rtl || $(MAKE) --no-print-directory l2-source
+	@$(MAKE) --no-print-directory $* $(L2_VARS)
+
+# ------------------------------------------------------------------
+# Internal-net checks and own checks
+# ------------------------------------------------------------------
+
+# The internal-net checks of release 1.0 on the derivative's copy, whose
+# design description sets the bench's lane count. The copy is made only
+# when it is missing, so that a fault patched into it stays in place.
+L2_INTERNAL_DIR ?= build/internal_checks_l2
+L2_CHECK_DIR    ?= build/checks_l2
+
+.PHONY: l2-internal-checks l2-own-checks
+l2-internal-checks:
+	@test -f $(L2_SRC)/design.json || $(MAKE) --no-print-directory l2-source
+	@$(MAKE) --no-print-directory internal-checks INTERNAL_DESIGN=$(L2_SRC)/design.json \
+	    INTERNAL_DIR=$(L2_INTERNAL_DIR)
+
+l2-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
+	    OWN_CHECKS="$(OWN_CHECKS) l2-internal-checks"
+
+# The derivative's pin order, written from its floorplan
+.PHONY: l2-pin-order
+l2-pin-order:
+	@PIN_ORDER=views/l2/pin_order.csv $(MAKE) --no-print-directory pin-order $(L2_VARS)
+
+# Congestion picture of the placed derivative, from a global route with
+# the placement stage's layer adjustments
+L2_MAP = $(L2_DIR)/4_place_congestion
+
+.PHONY: l2-congestion-map
+l2-congestion-map:
+	MAP_DB=$(L2_DIR)/4_place.odb MAP_CSV=$(L2_MAP).csv MAP_MACROS=$(L2_MAP)_macros.csv BUILD_DIR=$(L2_DIR) \
+	    THREADS=$(THREADS) $(OPENROAD) flow/congestion_map.tcl > $(L2_MAP).log 2>&1 \
+	    || { tail -n 20 $(L2_MAP).log; exit 1; }
+	python3 flow/congestion_map.py $(L2_MAP).csv $(L2_MAP)_macros.csv $(L2_MAP).png --row u_fft_bank2
