@@ -159,18 +159,20 @@ xcheck:
 
 # The bench runs again with checks on internal nets that no port shows:
 # the FFT clock gate and the register file's write pulses in reset.
-INTERNAL_DIR ?= build/internal_checks
+INTERNAL_DIR    ?= build/internal_checks
+INTERNAL_DESIGN ?= design.json
 
 .PHONY: internal-checks
 internal-checks:
-	tb/internal_checks.sh $(INTERNAL_DIR)
+	tb/internal_checks.sh --design $(INTERNAL_DESIGN) $(INTERNAL_DIR)
 
 # The project's test command: model tests, the sign-off tool's function
 # checks (lock, design, bench, mutants, coverage), the internal-net
 # checks, the flow through placement with the floorplan check, and the
-# early sign-off run on the placed database; then the model tests and the
-# function checks of the ECO's patched copy. Each step runs even after a
-# failure, and the closing line counts them.
+# early sign-off run on the placed database; then the model tests, the
+# function checks and the internal-net checks of the ECO's patched copy,
+# and the internal-net checks of a fresh copy of the two-lane derivative.
+# Each step runs even after a failure, and the closing line counts them.
 .PHONY: test
 test:
 	@passed=0; failed=0; \
@@ -184,6 +186,9 @@ test:
 	step eco1-model python3 -m pytest -q $(ECO1_SRC)/model; \
 	step eco1-function signoff run signoff/tsync_eco1.toml --only lock,design,bench,mutants,coverage \
 	    --out build/signoff_function_eco1; \
+	step eco1-internal $(MAKE) --no-print-directory eco1-internal-checks; \
+	step l2-source $(MAKE) --no-print-directory l2-source; \
+	step l2-internal $(MAKE) --no-print-directory l2-internal-checks; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -366,9 +371,11 @@ ir-sources:
 	fi
 
 # One line for each check. Its full output is kept in CHECK_DIR.
+OWN_CHECKS ?= clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources
+
 own-checks:
 	@mkdir -p $(CHECK_DIR); failed=0; \
-	for check in clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources; do \
+	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(CHECK_DIR)/$$check.txt 2>&1; then \
 	        printf '%-6s %-16s\n' PASS $$check; \
 	    else \

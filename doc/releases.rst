@@ -232,6 +232,17 @@ and the IR feed points. The sign-off DRC reads the SRAMs as black boxes;
 the seam DRC reads their layouts. Density and the strict antenna deck are
 outside the sign-off (choshi-TSYNC Integration Notes, section 10.4).
 
+Two mutants survive the copy's mutant draw: the FFT clock gate's enable
+stuck at 1 and the lost reset on the offset-write pulse. No port shows
+either, and the internal-net checks did not run in the sign-off above. The
+internal-net checks of the copy (``make eco1-internal-checks``, part of
+``make eco1-own-checks``) passed all eleven runs in 6 minutes 29 seconds.
+Both mutants are faults of ``signoff/tsync_eco1.toml``, and ``signoff run
+signoff/tsync_eco1.toml --only faults`` caught them through those checks,
+with 10 of 10 faults caught in 21 minutes::
+
+    PASS  faults       10 of 10 items passed, 1269 s
+
 2.4 Release commit and fresh clone
 -----------------------------------
 

@@ -28,6 +28,20 @@ eco1-source:
 	@echo "eco1-source: $(ECO1_PATCH) applied to a copy in $(ECO1_SRC)"
 
 # ------------------------------------------------------------------
+# Internal-net checks of the patched copy
+# ------------------------------------------------------------------
+
+# The copy is made only when it is missing, so that a fault patched into
+# it stays in place.
+ECO1_INTERNAL_DIR ?= build/internal_checks_eco1
+
+.PHONY: eco1-internal-checks
+eco1-internal-checks:
+	@test -f $(ECO1_SRC)/design.json || $(MAKE) --no-print-directory eco1-source
+	@$(MAKE) --no-print-directory internal-checks INTERNAL_DESIGN=$(ECO1_SRC)/design.json \
+	    INTERNAL_DIR=$(ECO1_INTERNAL_DIR)
+
+# ------------------------------------------------------------------
 # Synthesis of the patched copy
 # ------------------------------------------------------------------
 
@@ -143,7 +157,7 @@ eco1-signoff: eco1-views eco1-frozen
 
 eco1-own-checks:
 	@$(MAKE) --no-print-directory own-checks BUILD_DIR=$(ECO1_DIR) CHECK_DIR=$(ECO1_CHECK_DIR) \
-	    IR_DB=$(ECO1_BASE_DIR)/3_pdn.odb
+	    IR_DB=$(ECO1_BASE_DIR)/3_pdn.odb OWN_CHECKS="$(OWN_CHECKS) eco1-internal-checks"
 
 eco1-scan-sim:
 	tests/scan/scan_sim.sh $(ECO1_DIR)/6_final.odb build/scan_sim_eco1

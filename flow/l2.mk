@@ -52,12 +52,15 @@ L2_CHANNEL    = 180
 L2_LANE_BAND  = 431
 L2_TAG_BAND   = 148
 L2_PIN_TRACKS = 5
+L2_PIN_ORDER ?= views/l2/pin_order.csv
 
-L2_VARS = BUILD_DIR=$(L2_DIR) LANES=2 RTL_FILES="$(sort $(wildcard $(L2_SRC)/rtl/*.sv))" \
+# The copy's RTL is listed when the recipe runs, since the copy may not
+# exist yet when make reads this file.
+L2_VARS = BUILD_DIR=$(L2_DIR) LANES=2 RTL_FILES="$$(ls $(L2_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
           FLOORPLAN_DIE_WIDTH=$(L2_DIE_WIDTH) FLOORPLAN_DIE_HEIGHT=$(L2_DIE_HEIGHT) \
           FLOORPLAN_CHANNEL=$(L2_CHANNEL) FLOORPLAN_LANE_BAND=$(L2_LANE_BAND) FLOORPLAN_TAG_BAND=$(L2_TAG_BAND) \
           FLOORPLAN_PIN_TRACKS=$(L2_PIN_TRACKS) \
-          FLOORPLAN_PIN_ORDER=views/l2/pin_order.csv
+          FLOORPLAN_PIN_ORDER=$(L2_PIN_ORDER)
 
 # ------------------------------------------------------------------
 # Stages
@@ -83,15 +86,42 @@ $(addprefix l2-,$(L2_STAGES)): l2-%:
 L2_INTERNAL_DIR ?= build/internal_checks_l2
 L2_CHECK_DIR    ?= build/checks_l2
 
-.PHONY: l2-internal-checks l2-own-checks
+.PHONY: l2-internal-checks
 l2-internal-checks:
 	@test -f $(L2_SRC)/design.json || $(MAKE) --no-print-directory l2-source
 	@$(MAKE) --no-print-directory internal-checks INTERNAL_DESIGN=$(L2_SRC)/design.json \
 	    INTERNAL_DIR=$(L2_INTERNAL_DIR)
 
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The sign-off command on the derivative's database in every mode and
+# corner, then its own checks. Items that fail stand in signoff/pending
+# with their figures, so the command ends open, never with the release
+# bars. L2_SIGNOFF_ARGS = --record renews its rows of runs/signoff.csv.
+L2_SIGNOFF_DIR  ?= build/signoff/tsync_l2
+L2_SIGNOFF_ARGS ?=
+L2_IR_SOURCES    = flow/checks/ir_sources_l2.toml
+L2_OWN_CHECKS    = $(OWN_CHECKS) antenna-strict l2-internal-checks
+
+.PHONY: l2-signoff l2-own-checks l2-views-commit
+l2-signoff: l2-gds l2-views
+	@status=0; \
+	signoff run signoff/tsync_l2.toml --out $(L2_SIGNOFF_DIR) $(L2_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory l2-own-checks || status=1; \
+	exit $$status
+
 l2-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
-	    OWN_CHECKS="$(OWN_CHECKS) l2-internal-checks"
+	    IR_SOURCES=$(L2_IR_SOURCES) OWN_CHECKS="$(L2_OWN_CHECKS)"
+
+# The committed views of the derivative, compared by the sign-off
+# command with those that the flow writes
+l2-views-commit: l2-views
+	@mkdir -p views/l2
+	cp $(L2_DIR)/views/tsync.lef $(L2_DIR)/views/tsync_slow.lib $(L2_DIR)/views/tsync_typ.lib \
+	    $(L2_DIR)/views/tsync_fast.lib views/l2/
 
 # The derivative's pin order, written from its floorplan
 .PHONY: l2-pin-order

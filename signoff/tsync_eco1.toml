@@ -223,3 +223,28 @@ fails = "bench"
 name  = "remote_mask_from_wrong_bits"
 patch = "eco/faults/remote_mask_from_wrong_bits.patch"
 fails = "bench"
+
+# The internal-net checks of the copy catch what no port shows. The
+# project copy that a fault is planted in holds no built file over 1 MB
+# that sign-off itself does not read, so the cases that big are named.
+[[fault]]
+name    = "fft_gate_always_on"
+patch   = "eco/faults/fft_gate_always_on.patch"
+command = "make eco1-internal-checks"
+says    = "FFT datapath clock rose while the engine was idle"
+needs   = ["build/eco1/src/tests/cases/drift_l1_tags.hex",
+           "build/eco1/src/tests/cases/first_b_l1_tags.hex",
+           "build/eco1/src/tests/cases/lock_l1_tags.hex",
+           "build/eco1/src/tests/cases/offset_a_l1_tags.hex",
+           "build/eco1/src/tests/cases/workload_l1_tags.hex"]
+
+[[fault]]
+name    = "offset_pulse_no_reset"
+patch   = "eco/faults/offset_pulse_no_reset.patch"
+command = "make eco1-internal-checks"
+says    = "still up in core reset"
+needs   = ["build/eco1/src/tests/cases/drift_l1_tags.hex",
+           "build/eco1/src/tests/cases/first_b_l1_tags.hex",
+           "build/eco1/src/tests/cases/lock_l1_tags.hex",
+           "build/eco1/src/tests/cases/offset_a_l1_tags.hex",
+           "build/eco1/src/tests/cases/workload_l1_tags.hex"]

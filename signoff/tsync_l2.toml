@@ -2,7 +2,7 @@
 # tsync_l2.toml    sign-off of the two-lane derivative
 # ------------------------------------------------------------------
 
-include = ["signoff/tsync_l2.limits.toml"]
+include = ["signoff/tsync_l2.limits.toml", "flow/checks/ir_sources_l2.toml"]
 design  = "$src/design.json"
 
 [vars]
@@ -131,3 +131,26 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_ring_n"]
 reason = "ring reset pin, asserted asynchronously and released through the ring reset synchronizer"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The internal-net checks of the copy catch what no port shows. The
+# project copy that a fault is planted in holds no built file over 1 MB
+# that sign-off itself does not read, so the cases that big are named.
+[[fault]]
+name    = "fft_gate_always_on"
+patch   = "l2/faults/fft_gate_always_on.patch"
+command = "make l2-internal-checks"
+says    = "FFT datapath clock rose while the engine was idle"
+needs   = ["build/tsync_l2/src/tests/cases/drift_tags.hex",
+           "build/tsync_l2/src/tests/cases/lock_tags.hex"]
+
+[[fault]]
+name    = "offset_pulse_no_reset"
+patch   = "l2/faults/offset_pulse_no_reset.patch"
+command = "make l2-internal-checks"
+says    = "still up in core reset"
+needs   = ["build/tsync_l2/src/tests/cases/drift_tags.hex",
+           "build/tsync_l2/src/tests/cases/lock_tags.hex"]

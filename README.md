@@ -194,7 +194,8 @@ The ECO of release 1.1 has targets of its own, which build in `build/eco1/`
 from R20's final database: `make eco1-source` (the patched copy),
 `make eco1-synth`, `make eco1-patch`, `make eco1-repair`, `make eco1-gds`,
 `make eco1-views`, `make eco1-frozen` (the frozen-table exceptions),
-`make eco1-scan-sim`, `make eco1-own-checks` and `make eco1-signoff`.
+`make eco1-scan-sim`, `make eco1-internal-checks`, `make eco1-own-checks`
+and `make eco1-signoff`.
 `flow/eco1.tcl` computes the functional patch against R20 and proves it
 with ABC before placing anything, so the ECO also needs `yosys-abc`.
 
@@ -264,6 +265,11 @@ Open, and known weaknesses:
   inside the design, so the internal-net checks of `make internal-checks`
   catch it (and a lost reset on the offset-write pulse) instead. In the
   patched copy's draw the lost reset on the offset-write pulse survives too.
+  The internal-net checks of the copy (`make eco1-internal-checks`, part of
+  `make eco1-own-checks`) passed all eleven runs in 6 minutes 29 seconds,
+  and `signoff run signoff/tsync_eco1.toml --only faults` passed 10 of 10
+  faults in 21 minutes, both mutants among them as `fft_gate_always_on` and
+  `offset_pulse_no_reset`.
 - In release 1.0 the repair stage's buffers at slew and load misses do not
   all stand where the stage puts them: in R20 the 18 such buffers were
   legalized 25 to 673 um from their drivers. The ECO's repair stage makes
