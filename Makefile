@@ -171,7 +171,8 @@ internal-checks:
 # checks, the flow through placement with the floorplan check, and the
 # early sign-off run on the placed database; then the model tests, the
 # function checks and the internal-net checks of the ECO's patched copy,
-# and the internal-net checks of a fresh copy of the two-lane derivative.
+# and the function checks and internal-net checks of a fresh copy of the
+# two-lane derivative.
 # Each step runs even after a failure, and the closing line counts them.
 .PHONY: test
 test:
@@ -188,6 +189,8 @@ test:
 	    --out build/signoff_function_eco1; \
 	step eco1-internal $(MAKE) --no-print-directory eco1-internal-checks; \
 	step l2-source $(MAKE) --no-print-directory l2-source; \
+	step l2-function signoff run signoff/tsync_l2.toml --only lock,design,bench,mutants,coverage \
+	    --out build/signoff_function_l2; \
 	step l2-internal $(MAKE) --no-print-directory l2-internal-checks; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

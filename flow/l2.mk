@@ -56,11 +56,11 @@ L2_PIN_ORDER ?= views/l2/pin_order.csv
 
 # The copy's RTL is listed when the recipe runs, since the copy may not
 # exist yet when make reads this file.
-L2_VARS = BUILD_DIR=$(L2_DIR) LANES=2 RTL_FILES="$$(ls $(L2_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+L2_VARS = LANES=2 RTL_FILES="$$(ls $(L2_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
           FLOORPLAN_DIE_WIDTH=$(L2_DIE_WIDTH) FLOORPLAN_DIE_HEIGHT=$(L2_DIE_HEIGHT) \
           FLOORPLAN_CHANNEL=$(L2_CHANNEL) FLOORPLAN_LANE_BAND=$(L2_LANE_BAND) FLOORPLAN_TAG_BAND=$(L2_TAG_BAND) \
           FLOORPLAN_PIN_TRACKS=$(L2_PIN_TRACKS) \
-          FLOORPLAN_PIN_ORDER=$(L2_PIN_ORDER)
+          FLOORPLAN_PIN_ORDER=$(L2_PIN_ORDER) SCAN_SIM_DIR=build/scan_sim_l2
 
 # ------------------------------------------------------------------
 # Stages
@@ -74,7 +74,35 @@ L2_STAGES = synth floorplan pdn place check cts route eco final gds views scan-s
 .PHONY: $(addprefix l2-,$(L2_STAGES))
 $(addprefix l2-,$(L2_STAGES)): l2-%:
 	@test -d $(L2_SRC)/rtl || $(MAKE) --no-print-directory l2-source
-	@$(MAKE) --no-print-directory $* $(L2_VARS)
+	@$(MAKE) --no-print-directory $* BUILD_DIR=$(L2_DIR) $(L2_VARS)
+
+# ------------------------------------------------------------------
+# Clock-leaf ECO on the routed database
+# ------------------------------------------------------------------
+
+# The leaf drivers over the clock-pin slew are resized on the repaired
+# database in a folder of its own, and the release 1.0 finishing, stream
+# and view stages then run there on the result. A clock pin over 0.22 ns
+# at slow is over about 140 ps at typical, against the 150 ps limit. The
+# SRAM clock pins are kept within 0.56 ns of the latest register at slow,
+# which the skew limit of 0.6 ns allows once the 5% derate is added.
+L2_CLOCK_DIR ?= build/tsync_l2_clock
+export L2_CLOCK_START = $(L2_DIR)/6_eco.odb
+export L2_CLOCK_SLEW  = 0.22
+export L2_CLOCK_SRAM_LEAD = 0.56
+
+.PHONY: l2-clock-eco l2-clock-gds l2-clock-views
+l2-clock-eco l2-clock-gds l2-clock-views: BUILD_DIR = $(L2_CLOCK_DIR)
+
+l2-clock-eco: l2-eco
+	$(call stage,6_eco,$(L2_CLOCK_START) flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl \
+	    flow/l2_clock_eco.tcl $(SDC_FUNC),L2_CLOCK_SLEW L2_CLOCK_SRAM_LEAD CTS_BUF_LIST ECO_ANTENNA_ROUNDS ROUTE_% RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/l2_clock_eco.tcl)
+
+l2-clock-gds: l2-clock-eco
+	@$(MAKE) --no-print-directory -o eco gds BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS)
+
+l2-clock-views: l2-clock-gds
+	@$(MAKE) --no-print-directory -o final views BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS)
 
 # ------------------------------------------------------------------
 # Internal-net checks and own checks
@@ -106,27 +134,27 @@ L2_IR_SOURCES    = flow/checks/ir_sources_l2.toml
 L2_OWN_CHECKS    = $(OWN_CHECKS) antenna-strict l2-internal-checks
 
 .PHONY: l2-signoff l2-own-checks l2-views-commit
-l2-signoff: l2-gds l2-views
+l2-signoff: l2-clock-views
 	@status=0; \
 	signoff run signoff/tsync_l2.toml --out $(L2_SIGNOFF_DIR) $(L2_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory l2-own-checks || status=1; \
 	exit $$status
 
 l2-own-checks:
-	@$(MAKE) --no-print-directory own-checks $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
-	    IR_SOURCES=$(L2_IR_SOURCES) OWN_CHECKS="$(L2_OWN_CHECKS)"
+	@$(MAKE) --no-print-directory own-checks BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
+	    IR_DB=$(L2_DIR)/3_pdn.odb IR_SOURCES=$(L2_IR_SOURCES) OWN_CHECKS="$(L2_OWN_CHECKS)"
 
 # The committed views of the derivative, compared by the sign-off
 # command with those that the flow writes
-l2-views-commit: l2-views
+l2-views-commit: l2-clock-views
 	@mkdir -p views/l2
-	cp $(L2_DIR)/views/tsync.lef $(L2_DIR)/views/tsync_slow.lib $(L2_DIR)/views/tsync_typ.lib \
-	    $(L2_DIR)/views/tsync_fast.lib views/l2/
+	cp $(L2_CLOCK_DIR)/views/tsync.lef $(L2_CLOCK_DIR)/views/tsync_slow.lib $(L2_CLOCK_DIR)/views/tsync_typ.lib \
+	    $(L2_CLOCK_DIR)/views/tsync_fast.lib views/l2/
 
 # The derivative's pin order, written from its floorplan
 .PHONY: l2-pin-order
 l2-pin-order:
-	@PIN_ORDER=views/l2/pin_order.csv $(MAKE) --no-print-directory pin-order $(L2_VARS)
+	@PIN_ORDER=views/l2/pin_order.csv $(MAKE) --no-print-directory pin-order BUILD_DIR=$(L2_DIR) $(L2_VARS)
 
 # Congestion picture of the placed derivative, from a global route with
 # the placement stage's layer adjustments

@@ -8,10 +8,12 @@ design  = "$src/design.json"
 [vars]
 src = "build/tsync_l2/src"
 
+# The layout is the routed database after the clock-leaf ECO, which has
+# a build folder of its own.
 [files]
 synth = "build/tsync_l2/1_synth.v"
-odb   = "build/tsync_l2/6_final.odb"
-gds   = "build/tsync_l2/6_final.gds"
+odb   = "build/tsync_l2_clock/6_final.odb"
+gds   = "build/tsync_l2_clock/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -131,6 +133,18 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_ring_n"]
 reason = "ring reset pin, asserted asynchronously and released through the ring reset synchronizer"
+
+# ------------------------------------------------------------------
+# Committed views of the derivative
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/l2/tsync.lef"
+built     = "build/tsync_l2_clock/views/tsync.lef"
+
+[[rebuilt]]
+committed = "views/l2/tsync_*.lib"
+built     = "build/tsync_l2_clock/views/tsync_*.lib"
 
 # ------------------------------------------------------------------
 # Faults

@@ -88,10 +88,12 @@ done
 # Build
 # ------------------------------------------------------------------
 
+jobs=${INTERNAL_JOBS:-4}
+
 echo "$design: ${options[*]}" > "$work/build.log"
 verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -DFUNCTIONAL "${options[@]}" --x-initial unique --x-assign unique \
-    --top-module tsync_internal_tb --Mdir "$work/obj" -o bench -j 2 \
+    --top-module tsync_internal_tb --Mdir "$work/obj" -o bench -j "$jobs" \
     $models "${files[@]}" "$wrapper" >> "$work/build.log" 2>&1 \
     || fail "Verilator build failed, see $work/build.log"
 
@@ -100,19 +102,32 @@ verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-s
 # ------------------------------------------------------------------
 
 # Plusargs may hold paths, so the log name keeps only characters safe in
-# a file name, and a clash gets the run's number.
-passed=0
-failed=0
+# a file name, and a clash gets the run's number. The runs go side by
+# side, at most INTERNAL_JOBS at a time, and are judged in their order.
+names=()
 number=0
 while IFS= read -r plusargs; do
     [ -n "$plusargs" ] || continue
     number=$((number + 1))
     name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,._-]/_/g')
-    [ -e "$work/$name.log" ] && name="${name}_$number"
+    for taken in "${names[@]}"; do
+        [ "$taken" = "$name" ] && name="${name}_$number"
+    done
+    names+=("$name")
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
+    ( timeout 120 "$work/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period > "$work/$name.log" 2>&1
+      echo $? > "$work/$name.status" ) &
+done <<< "$runs"
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
     log="$work/$name.log"
-    timeout 120 "$work/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period > "$log" 2>&1
-    status=$?
-    if [ $status -eq 0 ] && grep -q "^BENCH PASS$" "$log" && grep -q "^INTERNAL PASS$" "$log" \
+    status=$(cat "$work/$name.status" 2>/dev/null || echo "none")
+    if [ "$status" = 0 ] && grep -q "^BENCH PASS$" "$log" && grep -q "^INTERNAL PASS$" "$log" \
         && ! grep -q "BENCH FAIL\|INTERNAL FAIL\|INTERNAL ERROR\|%Error" "$log"; then
         passed=$((passed + 1))
         echo "pass  $name"
@@ -122,7 +137,7 @@ while IFS= read -r plusargs; do
         echo "FAIL  $name (exit $status), see $log"
         grep "INTERNAL ERROR\|ERROR\|BENCH FAIL\|INTERNAL FAIL\|%Error" "$log" | head -5 | sed 's/^/      /'
     fi
-done <<< "$runs"
+done
 
 echo "internal checks of $design: $passed runs passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]
