@@ -32,14 +32,15 @@ eco1-source:
 # ------------------------------------------------------------------
 
 # The copy is made only when it is missing, so that a fault patched into
-# it stays in place.
-ECO1_INTERNAL_DIR ?= build/internal_checks_eco1
+# it stays in place. The folder's name must not start with ECO1_, which
+# would make it a setting of the patch stage.
+INTERNAL_DIR_ECO1 ?= build/internal_checks_eco1
 
 .PHONY: eco1-internal-checks
 eco1-internal-checks:
 	@test -f $(ECO1_SRC)/design.json || $(MAKE) --no-print-directory eco1-source
 	@$(MAKE) --no-print-directory internal-checks INTERNAL_DESIGN=$(ECO1_SRC)/design.json \
-	    INTERNAL_DIR=$(ECO1_INTERNAL_DIR)
+	    INTERNAL_DIR=$(INTERNAL_DIR_ECO1)
 
 # ------------------------------------------------------------------
 # Synthesis of the patched copy
