@@ -13,6 +13,12 @@ the specification and the test or run that covers it. DR1 to DR12 come from
 that review. DR13 to DR17 were found on a second reading of the fixed plan. DR18
 to DR21 come from a review of the source masks of release 1.1, made on the
 requirements and the changed specification and Ports and Registers alone.
+DR22 and DR23 were found in the plan of the two-lane derivative before its
+layout began. DR24 to DR34 come from one review of the derivative's
+floorplan, made on the requirements, the derivative's section of the
+specification (section 15), its settings, its pin table and the record and
+pictures of its placement (R23 and R24), by a reviewer who had no part in
+that floorplan.
 
 The last column names model tests by their place in ``model/test_model.py``,
 bench runs by their ``+test`` argument, and flow stages by their make
@@ -244,3 +250,133 @@ Table 1 lists the findings.
      - ``+test=masks`` (exact drop counts for bursts under masks, checked
        against the model's drop calculation). The saturation of the drop
        counter under masks is not tested.
+   * - DR22
+     - The plan let the nets that leave the lane band cross the middle row
+       over FFT banks 2 and 3 on Metal5. Metal5 runs east to west and the
+       banks block Metal1 to Metal4, so the crossings have only the channel
+       and the east pocket, and a 100 um channel holds about 300 of the
+       plan's 440 crossing nets (R3 overflowed 535 times).
+     - high
+     - Both FFT channels of the derivative are 180 um, sized from the Metal2
+       and Metal4 tracks of 440 crossing nets at 80% use (specification,
+       section 15.4).
+     - R24: 263 nets crossed the middle row, the global route at placement
+       had no overflow, and the congestion map has no routing cell over
+       capacity there. R25: no overflow after the tree, no router marker,
+       and R27 after the clock ECO.
+   * - DR23
+     - The plan's antenna fix gave the SRAM input pins a gate area, but the
+       kit's SRAM views already have one (0.20085 um2 on each input of the
+       two-port bank), so it changed nothing. The strict deck marks the net
+       into ``u_fft/u_fft_bank1`` at 270.8 because it leaves out a diode that
+       only a higher metal joins.
+     - medium
+     - The strict deck is an own check of the derivative
+       (``make antenna-strict``), failing above a ratio of 220. The planned
+       diode beside each marked SRAM input, joined on Metal2 near the pin,
+       is not yet in the derivative's flow.
+     - ``make antenna-strict`` on R20's GDS fails on the 270.8 net (run
+       record "Strict antenna check on R20's GDS"). On R25 it passed, with
+       three nets at 201.6 to 202.1 (run record "R25"). The diode fix is
+       open.
+   * - DR24
+     - The tag band was sized at equal cell density, not from its routing
+       demand. At 147.6 um its horizontal layers stood at 0.82 of capacity
+       on average in R24's global route (0.94 at the 90th percentile),
+       against 0.64 in the lane band, with about 300 nets across every
+       vertical cut of the band.
+     - high
+     - None in R25. A trial with the tag band of release 1.x (171.6 um)
+       placed to the same mean usage (0.82) and 4 overflows, because the
+       placer fills either band to the same density, so the height alone
+       does not relieve it.
+     - R25 routed with no overflow and no router marker after the tree.
+       R26 (trial placement at 171.6 um) measured the usage.
+   * - DR25
+     - The twiddle table's 186 pins face west on Metal2, and 106 of them lie
+       beside bank 1, across a 30 um gap of keep-outs with about 91 free
+       vertical tracks. R23 overflowed at that corner.
+     - medium
+     - Open. Moving the table to the east core edge would need a change of
+       the release 1.0 floorplan script, which the derivative runs
+       unchanged.
+     - R24 and R25: no overflow there at placement or after the tree, and
+       no router marker.
+   * - DR26
+     - The derivative's pin pairs lay at 202.44 to 343.14 um at 2.10 um,
+       against 200.34 to 369.18 um at 2.52 um in release 1.x, while its
+       specification said the pin order was that of release 1.x.
+     - medium
+     - Section 15.1 now says that the order of the pins is release 1.x's and
+       their offsets are the derivative's own, in ``views/l2/pin_order.csv``.
+     - The floorplan stage's comparison with ``views/l2/pin_order.csv``
+       (R24, R25). R26 showed that a tag band of 171.6 um gives exactly the
+       offsets of release 1.x.
+   * - DR27
+     - No insertion-delay budget was derived for the larger outline, whose
+       far tag-band corner lies about 1,041 um east of the clock pin against
+       926 um in release 1.x, at a margin of 0.118 ns in R10.
+     - medium
+     - None in the tree. The derivative's clock ECO resizes the leaf
+       drivers over 0.22 ns of slew at slow and slows the SRAM clock
+       buffers that lead the latest register by over 0.56 ns
+       (specification, section 15.5).
+     - R25 and R27, ``make l2-own-checks`` (clock check): insertion delay
+       2.406 ns at slow in both, skew 0.619 ns in R25 and 0.600 ns in R27,
+       port spread 0.182 ns and 0.081 ns.
+   * - DR28
+     - Metal5 over the SRAMs reads 93 to 100% used in the global route with
+       no wire on it, so the east-west traffic south of the lane band has
+       only the tag band, and the congestion map greyed the SRAMs.
+     - medium
+     - Open. The SRAM straps of the power grid take those tracks in the
+       global router's view, as in release 1.x. The bands are counted
+       without Metal5 over the rows.
+     - Not covered. The global route with and without the straps was not
+       run.
+   * - DR29
+     - The grid of release 1.x was taken over without a current estimate
+       for two lanes, and the locked limits hold 3% for the whole drop.
+     - medium
+     - The sign-off IR check and the own feed points judge the derivative's
+       drop on the chip's assumed straps (Integration Notes, section 4).
+     - R25 and R27, the sign-off IR check with
+       ``flow/checks/ir_sources_l2.toml``: 0.138% (1.65 mV) at 41.3 mW.
+   * - DR30
+     - The derivative's outline is not in its locked limits, so no check
+       holds the die area.
+     - medium
+     - Open until the outline joins the locked limits. The floorplan check
+       holds the die to the settings.
+     - ``make l2-check`` (R24, R25).
+   * - DR31
+     - The soft-blocked channels (61,725 um2 between their keep-outs) count
+       as placeable, so the logic sits at 54.9% outside them, not 51.7%.
+     - low
+     - None. Release 1.x counts its channels the same way, and the tree and
+       legalization use them.
+     - ``make l2-check`` (R24).
+   * - DR32
+     - The channels are wider than the 263 measured crossings need (about
+       110 um at 80% of 3.0 tracks per um), and the north channel carries
+       only the north pins and the trunk.
+     - low
+     - None. A narrower north channel would widen the closed strip east of
+       the twiddle table by the same amount.
+     - R24 crossing count, R25 global route.
+   * - DR33
+     - The outline is 1.4964:1, not 3:2, because the height is rounded to
+       rows and the width is not derived again from it. Release 1.x has the
+       same (1.4935:1).
+     - low
+     - None. The floorplan check holds the ratio within 0.01.
+     - ``make l2-check`` (R24).
+   * - DR34
+     - Table 30 gave release 1.x's die of an earlier commit (1,670.9 x
+       1,118.9 um, against 1,676.64 x 1,122.66 um in the settings), section
+       15.4 measured the north row from the core edge, and the floorplan
+       report's utilization (49.8%) differs from Table 30's (51.7%).
+     - low
+     - Corrected in section 15.3 and 15.4, which now say that the floorplan
+       check's figure, with the closed strip, is the one held to 52%.
+     - Reading of section 15 against ``make l2-check`` (R24).

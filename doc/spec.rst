@@ -1982,7 +1982,9 @@ both lanes across the lane band. The copy's design description defines
 ``TSYNC_LANES`` as 2 for the testbench, and the two-lane case files are
 written into the copy by the case generator.
 
-Ports, pin order, modes and clocks are those of sections 2 and 3. The
+Ports, modes and clocks are those of sections 2 and 3, and the pins stand
+in the order of release 1.x. Their offsets are the derivative's own
+(section 15.4). The
 derivative is signed off at level ``tsync_l2`` and is used four times in a
 row like release 1.x. Copies of the two kinds never abut, because their
 heights differ.
@@ -2038,19 +2040,22 @@ sets the derivative's outline beside that of release 1.x.
      - not counted
      - 42,298 um2
    * - Core, width x height
-     - 1,655.5 um x 1,103.8 um
+     - 1,661.3 um x 1,107.5 um
      - 1,817.3 um x 1,209.6 um
    * - Die, width x height
-     - 1,670.9 um x 1,118.9 um
+     - 1,676.6 um x 1,122.7 um
      - 1,832.6 um x 1,224.7 um
    * - Utilization of the placeable area
-     - 52.1 %
+     - 51.6 %
      - 51.7 %
 
-The derivative's figures come from its floorplan stage (``make l2-floorplan``,
-report ``2_floorplan.rpt``) and its floorplan check (``make l2-check``),
-which holds the die to these values and the utilization to 52% within one
-point.
+Release 1.x's figures are those of its frozen settings and its floorplan
+report, whose utilization leaves out its much narrower strip. The
+derivative's figures come from its floorplan stage (``make l2-floorplan``)
+and its floorplan check (``make l2-check``). The floorplan report gives
+49.8%, without the strip, and the check's figure with the strip is the one
+held to 52% within one point. The check also holds the die to these
+values.
 
 15.4 Channels and bands
 -----------------------
@@ -2066,7 +2071,8 @@ have a track every 0.48 um, and the global router keeps 50% of Metal2 and
 440 crossing nets at two lanes. At 80% of the tracks they need about
 180 um, and the channel is set to that width in both rows, so that the
 clock trunk runs straight down both channels. The north row then ends
-1,728.1 um from the west core edge, and the twiddle table still fits.
+1,728.1 um from the west die edge, 96.9 um short of the core's east edge,
+and the twiddle table still fits.
 
 The bands share the 578.7 um that the rows leave. Each holds its logic at
 the same density, with the keep-outs, the twiddle table's reach into the
@@ -2077,3 +2083,20 @@ the lane band and 137,722 um2 in the tag band, which gives a lane band of
 still hold the 68 edge pins, so their pitch closes to five Metal3 tracks
 (2.10 um). They lie from 202.44 um to 343.14 um above the south edge, and
 ``views/l2/pin_order.csv`` gives every offset.
+
+15.5 Clock tree
+---------------
+
+The derivative takes the clock tree of section 12.6 and its limits. At its
+width the tag branch reaches about 1,040 um east of the clock pin, and the
+tree stage's port balance slows early port registers by giving their leaf
+drivers a smaller size. On the routed database a clock ECO
+(``make l2-clock-eco``) therefore resizes leaf drivers on the extracted
+wires. A leaf driver with a clock pin over 0.22 ns of slew at slow takes
+the next larger size, because 0.22 ns at slow is about 140 ps at
+typical against the limit of 150 ps. A buffer that clocks only an SRAM pin
+more than 0.56 ns ahead of the latest register at slow takes the next
+smaller size, because the clock check, with the 5% derate, reads such a
+lead about 5% longer, against the skew limit of 0.6 ns. Only the nets of
+the resized buffers are routed again, and the finishing, stream and view
+stages then run on the result.

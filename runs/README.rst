@@ -236,19 +236,70 @@ router's markers.
      - n/a (incremental route)
      - 0
      - 510,354
+   * - R23
+     - 2026-12-27
+     - placement, derivative (2 lanes), trial outline 1,814.88 x 1,213.38 um
+     - +0.69
+     - 0.00
+     - -0.65
+     - 30
+     - n/a
+     - 632,304
+   * - R24
+     - 2026-12-27
+     - placement, derivative, fixed outline 1,832.64 x 1,224.72 um
+     - +0.81
+     - 0.00
+     - -0.65
+     - 0
+     - n/a
+     - 631,979
+   * - R25
+     - 2026-12-27
+     - derivative, R24 through tree, routing, repair, GDS and sign-off
+     - +0.585
+     - 0.000
+     - +0.110 (fast +0.056)
+     - 0
+     - 0
+     - 688,679
+   * - R26
+     - 2026-12-27
+     - derivative trial, release 1.x tag band and port registers at the pins,
+       stopped in detailed routing
+     - +0.16
+     - 0.00
+     - -0.65
+     - 0
+     - n/a
+     - not recorded
+   * - R27
+     - 2026-12-27
+     - derivative, clock-leaf ECO on R25, through GDS and sign-off
+     - +0.585
+     - 0.000
+     - +0.110 (fast +0.042)
+     - n/a (incremental route)
+     - 0
+     - 688,661
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
 ``r8_routed.rst``, ``r9_r11_ports_and_sign_off.rst``,
 ``r10_parasitic_correlation.rst``, ``r11b_r15_closure.rst``,
 ``r17_r19_repair_and_ports.rst``, ``r21_eco1_source_masks.rst`` and
-``r22_eco1_room.rst``, and
-``seam_drc.rst`` records the seam DRC of R20's GDS. The sign-off
-command's recorded figures are in ``signoff.csv``.
+``r22_eco1_room.rst``, and for the two-lane derivative
+``r23_r24_l2_placement.rst``, ``r25_l2_first_pass.rst`` and
+``r26_r27_l2_clock.rst``.
+``seam_drc.rst`` records the seam DRC of R20's GDS, and
+``antenna_strict.rst`` the strict antenna deck on the GDS of R20 and R22.
+The sign-off command's recorded figures are in ``signoff.csv``.
 Overflow of R5 is not given because the tree stage does not route. R9's
 figures are those at the end of the tree stage, with placement parasitics,
 and its overflow is the global route's before repair. R7 is
 R4 again with the SDC of commit 920a1c4 (R6 says why), and its floorplan
 check passed. From R12 on, the tree-stage figures are on the placement
 estimate at the end of the tree stage. R18's overflow is
-the routing stage's global route, since the run stopped there.
+the routing stage's global route, since the run stopped there. The
+derivative's runs R23, R24 and R26 give their placement figures, and
+R26's hold is that of placement with ideal clocks.

@@ -142,6 +142,74 @@ clone of it, with an empty `build/` and the locked limits beside it, ran
 tsync_eco1: 33 passed`, all own checks of both passed, and the final DEF
 files equal those of R20 and R22 byte for byte.
 
+## Two-lane derivative tsync_l2
+
+The derivative `tsync_l2` has the function of release 1.1 with both
+butterfly lanes (`LANES = 2`), so that a 2,048-point correlation takes
+13,011 cycles and a 256-point window 1,379 without scaling. It is built
+from a copy of the frozen RTL with the release 1.1 patch and
+`l2/lanes.patch` (`make l2-source`), which sets `LANES` and keeps each
+lane's pass-setting registers apart. The release 1.0 stage scripts run on
+it unchanged in `build/tsync_l2/`, with the settings of `flow/l2.mk`:
+`make l2-synth`, `l2-floorplan`, `l2-place`, `l2-check`, `l2-cts`,
+`l2-route`, `l2-eco`, `l2-scan-sim`, `l2-pin-order` and
+`l2-congestion-map`. The clock-leaf ECO then works on the repaired
+database in `build/tsync_l2_clock/` (`make l2-clock-eco`, `l2-clock-gds`,
+`l2-clock-views`), and `make l2-signoff` runs the sign-off command and
+the own checks (`make l2-own-checks`) on its result. Its sign-off configuration is
+`signoff/tsync_l2.toml` with the locked `signoff/tsync_l2.limits.toml`,
+its views are in `views/l2/`, and the Specification, section 15, derives
+its outline, channels and bands. Releases 1.0 and 1.1 keep their own
+scripts, settings and views.
+
+Its first full pass is run R25, on the placement R24, and its layout is
+R27, the derivative's clock-leaf ECO on R25 (`make l2-clock-eco`), built
+by the flow of commit ac314d1 (run records "R23 and R24", "R25" and "R26
+and R27"). The layout picture is `runs/l2_routed.png`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lanes, 2,048-point correlation, 256-point window | 2, 15,000, 2,000 cycles | 2, 13,011, 1,379 | bench workload of the copy, sign-off |
+| Binner drops | 0 | 0 | bench workload of the copy, sign-off |
+| Cells | 62,000 | 48,792 synthesized, 50,375 placed | R27, sign-off |
+| Outline | 52% at 3:2 | 1,832.64 x 1,224.72 um, 51.7% | R24, floorplan check |
+| Setup at slow, placement estimate | within about 5% of the period (-0.43 ns) | +0.81 ns | R24 |
+| Global-route overflow at placement, at the middle row | 0 | 0, 0 | R24 |
+| Setup at slow, hold at fast, both modes | met | +0.585 ns, +0.042 ns (both modes) | R27, sign-off |
+| Router markers, antenna nets, slew and load misses | 0 | 0, 0, 0 | R25, R27 |
+| Clock-pin slew at typical | 150 ps | met (178.8 ps in R25) | R27, sign-off |
+| Clock insertion delay at slow | 2.7 ns | 2.406 ns | R27, clock check |
+| Clock skew | 0.6 ns | 0.600 ns at slow (0.619 in R25), 0.427 typical, 0.316 fast | R27, clock check |
+| Port registers within | 0.1 ns | 0.081 ns at slow (0.182 in R25), 0.048 typical, 0.043 fast | R27, clock check |
+| Static IR drop | 3% | 0.138% (1.65 mV) at 41.3 mW | R27, sign-off |
+| Strict antenna deck | ratio 220 | 202.1 (three nets over 200) | R27, `make antenna-strict` |
+| Liberty against extraction | 100 ps | 57 ps | R27, liberty-compare |
+| Two abutted copies, seam DRC | clean | clean, tag hop hold +0.328 ns at fast, no new marker | R27 |
+
+Closed for the derivative: its sources and first synthesis (48,792 cells,
+38,597 without buffers and ties), its outline (Specification, section
+15.3), its floorplan and placement with no overflow, one review of the
+floorplan (DR24 to DR34 of the design review), its tree, routing, repair
+and clock ECO, its GDS and views, the scan shift simulation, the sign-off
+command in both modes at three corners (`SIGNOFF PASS tsync_l2: 31 passed`), every own check, and
+the internal-net checks of its copy, which catch both faults planted in
+it.
+
+Open for the derivative:
+- The skew at slow stands exactly at the limit of 0.6 ns, with no margin.
+  The SRAM branches are left early for the SRAM inputs' hold, and the tag
+  branch ends about 1,040 um east of the clock pin.
+- The diode beside each SRAM input that the strict deck marks is not in its
+  flow. The strict deck passes R27 without it.
+- Its outline is not yet in the locked limits (DR30).
+- The twiddle table stands beside bank 1 as in release 1.x (DR25), and
+  Metal5 over the SRAMs is taken by the grid's straps in the global
+  router's view (DR28). The tag band's horizontal layers run at 0.82 of
+  their capacity on average at placement (DR24).
+- Its pin offsets differ from release 1.x's (DR26). R26 showed that the
+  tag band of release 1.x gives release 1.x's offsets.
+- The macro has no fill, and the density deck was not run on it.
+
 ## RTL freeze
 
 The RTL is frozen at commit 7f24c02. Later RTL changes need a reason from a
@@ -163,7 +231,8 @@ writes it from the floorplan.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `eco/` | the source-mask patch of release 1.1 and its fault patches |
-| `views/` | committed LEF and Liberty of release 1.0, and of the ECO in `views/eco1/` |
+| `l2/` | the two-lane derivative's patch and its fault patches |
+| `views/` | committed LEF and Liberty of release 1.0, of the ECO in `views/eco1/`, and the derivative's views and pin table in `views/l2/` |
 
 ## Building and testing
 
@@ -171,7 +240,10 @@ The test command is `make test`. It runs the model tests, the sign-off tool's
 function checks (lock, design, bench, mutants, coverage), the bench again with
 checks on internal nets (`make internal-checks`), the flow through placement
 with the floorplan check, and the early sign-off run on the placed database.
-`.ci/run` installs the Python packages and calls it.
+It then runs the model tests, function checks and internal-net checks of the
+release 1.1 copy, and the function checks (lock, design, bench, mutants and
+coverage) and internal-net checks of a fresh copy of the two-lane
+derivative. `.ci/run` installs the Python packages and calls it.
 
 The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check`, `make cts`, `make route` and `make eco`, each leaving a
@@ -226,6 +298,9 @@ does:
 
 ## Status
 
+The two-lane derivative's closed and open items are listed in its own
+section above. This section covers releases 1.0 and 1.1.
+
 Closed for release 1.0: the full-size RTL and its freeze, the bit-exact
 model, the testbench (nine runs, mutants 29 of 30 and 20 of 20, coverage of
 90% or better, run in CI) and the internal-net checks, the constraints, the
@@ -274,12 +349,13 @@ Open, and known weaknesses:
   all stand where the stage puts them: in R20 the 18 such buffers were
   legalized 25 to 673 um from their drivers. The ECO's repair stage makes
   room for its buffers instead (`flow/eco1_room.tcl`).
-- The strict antenna deck ('signoff help closing', ihp-sg13g2) on the GDS
-  of R20 and of R22 marks the same four nets, each into an SRAM input,
+- The strict antenna deck (`make antenna-strict`, an own check of the
+  derivative) on the GDS of R20 and of R22 marks the same four nets, each into an SRAM input,
   with cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against the
   limit of 200. The help lets a ratio up to 220 stand; the net at 270.8
   into `u_fft/u_fft_bank1` (gate at x = 1,110.6 um, y = 947 um) does not,
-  and no diode has been added for it (run record "R22", section 6).
+  and no diode has been added for it (run records "R22", section 6, and
+  "Strict antenna check on R20's GDS"). The check fails on both.
 - The kit's density deck on the GDS of R20 and R22: Activ 34.2% (minimum
   35%), Metal1 to Metal5 18% to 32% (minimum 35%), TopMetal1 5.9% and
   TopMetal2 0% (minimum 25%). The macro carries no metal or active fill;
