@@ -36,9 +36,9 @@ l2-source:
 # ------------------------------------------------------------------
 
 # Outline of the derivative, fixed from its first scan-inserted netlist
-# (run L1) by the specification's procedure: 52% starting utilization,
-# 3:2, long side east-west (choshi-TSYNC Specification, section on the
-# two-lane outline).
+# by the procedure of choshi-TSYNC Specification, section 15.3: 52%
+# starting utilization, 3:2, long side east-west, with the closed strip
+# east of the twiddle table counted as blocked.
 L2_DIE_WIDTH  = 1832.64
 L2_DIE_HEIGHT = 1224.72
 
@@ -46,8 +46,8 @@ L2_DIE_HEIGHT = 1224.72
 # in Metal2 and Metal4 tracks, so the clock trunk runs straight down
 # both channels. The bands split the height that the rows leave so that
 # both hold their logic at the same density, and the edge pins close up
-# to five Metal3 tracks to fit the lower tag band (specification,
-# section on the two-lane floorplan).
+# to five Metal3 tracks to fit the lower tag band (choshi-TSYNC
+# Specification, section 15.4).
 L2_CHANNEL    = 180
 L2_LANE_BAND  = 431
 L2_TAG_BAND   = 148

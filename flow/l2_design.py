@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+# ------------------------------------------------------------------
+# l2_design.py    design description of the derivative's copy
+# ------------------------------------------------------------------
 """Points the copied design description of the two-lane derivative at its
 copy of the sources, and defines TSYNC_LANES = 2 for the bench."""
 

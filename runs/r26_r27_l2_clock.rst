@@ -102,7 +102,14 @@ corners, in 43 min 27 s::
     SIGNOFF PASS tsync_l2: 31 passed; not applicable: frozen, levels, record
 
 The run wrote the derivative's rows of ``runs/signoff.csv`` from R27, in
-place of R25's. Table 2 gives its figures.
+place of R25's. A second run without ``--record``, at commit f0bae13 on the
+same build (``--out build/signoff/tsync_l2_compare``, 39 min 29 s),
+compared them::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
+
+Table 2 gives the figures.
 
 .. list-table:: Table 2. Sign-off figures of R27
    :header-rows: 1

@@ -165,7 +165,11 @@ scripts, settings and views.
 Its first full pass is run R25, on the placement R24, and its layout is
 R27, the derivative's clock-leaf ECO on R25 (`make l2-clock-eco`), built
 by the flow of commit ac314d1 (run records "R23 and R24", "R25" and "R26
-and R27"). The layout picture is `runs/l2_routed.png`.
+and R27"). The layout picture is `runs/l2_routed.png`. `.ci/run` on a
+clean clone of commit f0bae13 with an empty HOME passed "12 passed, 0
+failed" in 27 minutes 35 seconds, with the derivative's function checks,
+mutants and coverage and the internal-net checks of both copies in
+`make test`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -191,9 +195,11 @@ Closed for the derivative: its sources and first synthesis (48,792 cells,
 15.3), its floorplan and placement with no overflow, one review of the
 floorplan (DR24 to DR34 of the design review), its tree, routing, repair
 and clock ECO, its GDS and views, the scan shift simulation, the sign-off
-command in both modes at three corners (`SIGNOFF PASS tsync_l2: 31 passed`), every own check, and
-the internal-net checks of its copy, which catch both faults planted in
-it.
+command in both modes at three corners (`SIGNOFF PASS tsync_l2: 32
+passed`, with the record check 19 of 19 at commit f0bae13), every own
+check, and the internal-net checks of its copy, which catch both faults
+planted in it. The sign-off of the derivative runs without the release
+bars, which wait for its release.
 
 Open for the derivative:
 - The skew at slow stands exactly at the limit of 0.6 ns, with no margin.
