@@ -172,7 +172,8 @@ internal-checks:
 # early sign-off run on the placed database; then the model tests, the
 # function checks and the internal-net checks of the ECO's patched copy,
 # and the function checks and internal-net checks of a fresh copy of the
-# two-lane derivative.
+# two-lane derivative. The mutants and coverage of the two copies run in
+# their sign-off runs under make signoff, which keeps this near 20 minutes.
 # Each step runs even after a failure, and the closing line counts them.
 .PHONY: test
 test:
@@ -185,11 +186,11 @@ test:
 	step early signoff run signoff/tsync.toml --early $(BUILD_DIR)/4_place.odb; \
 	step eco1-source $(MAKE) --no-print-directory eco1-source; \
 	step eco1-model python3 -m pytest -q $(ECO1_SRC)/model; \
-	step eco1-function signoff run signoff/tsync_eco1.toml --only lock,design,bench,mutants,coverage \
+	step eco1-function signoff run signoff/tsync_eco1.toml --only lock,design,bench \
 	    --out build/signoff_function_eco1; \
 	step eco1-internal $(MAKE) --no-print-directory eco1-internal-checks; \
 	step l2-source $(MAKE) --no-print-directory l2-source; \
-	step l2-function signoff run signoff/tsync_l2.toml --only lock,design,bench,mutants,coverage \
+	step l2-function signoff run signoff/tsync_l2.toml --only lock,design,bench \
 	    --out build/signoff_function_l2; \
 	step l2-internal $(MAKE) --no-print-directory l2-internal-checks; \
 	echo "$$passed passed, $$failed failed"; \
@@ -199,23 +200,42 @@ test:
 # Sign-off
 # ------------------------------------------------------------------
 
-# Rebuilds the macro from the RTL to the GDS and the hand-off views,
-# runs the sign-off command with the release bars on the result in every
-# mode and corner, and then the project's own checks. The ECO of release
-# 1.1 follows on the same database, with its own sign-off and own checks.
-# Each part runs even when an earlier one fails, and the target fails
-# when any does. The command's report is in
-# SIGNOFF_DIR, the own checks' output in CHECK_DIR. SIGNOFF_ARGS = --record
-# renews runs/signoff.csv.
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+# Rebuilds every release from the RTL and signs each off with the
+# release bars, then runs its own checks: release 1.0 and its ECO,
+# release 1.1, in one sequence, and the two-lane derivative, release
+# 2.0, beside it. Each part runs even when another fails, and the target
+# fails when any does. Each sequence logs to SIGNOFF_LOGS, and the
+# verdict lines are printed at the end. The command's reports are in
+# build/signoff/NAME, the own checks' output in build/checks*.
+SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS ?= build/signoff_logs
 
-.PHONY: signoff
-signoff: gds views
+.PHONY: signoff signoff-1x signoff-tsync
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-1x > $(SIGNOFF_LOGS)/release_1x.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory l2-signoff > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for log in release_1x release_2; do \
+	    echo "=== $(SIGNOFF_LOGS)/$$log.log"; \
+	    grep -E '^SIGNOFF |^own checks:|^(PASS|FAIL) |failed, see' $(SIGNOFF_LOGS)/$$log.log || true; \
+	done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	exit $$status
+
+# Release 1.0, then release 1.1 on its database
+signoff-1x:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tsync || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
+
+signoff-tsync: gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -293,7 +313,7 @@ define check_session
 grep -v '^\[INFO' $(CHECK_DIR)/$(1).log || true;
 endef
 
-.PHONY: clock-check hold-share topmetal2 liberty-compare abutment seam-drc antenna-strict ir-sources own-checks
+.PHONY: clock-check hold-share topmetal2 liberty-compare abutment seam-drc antenna-strict density ir-sources own-checks
 
 # Insertion delay, skew and port-branch spread in each mode and corner,
 # and the slew at every pin of the clock networks where a mode's SDC
@@ -359,6 +379,23 @@ antenna-strict:
 	$(call check_session,antenna_strict,$(PYTHON_EXE) flow/checks/antenna_strict.py --gds $(FINAL_GDS) --top $(DESIGN) \
 	    --threads $(CHECK_THREADS) --out $(CHECK_DIR)/antenna_strict) \
 	exit $$status
+
+# The kit's density rules over the whole outline, by layer. The macro
+# carries no fill, so the figures are for the chip's fill, and the target
+# fails only when the deck cannot run or prints no table.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+
+density:
+	@mkdir -p $(CHECK_DIR)/density
+	@test -s $(FINAL_GDS) || { echo "density: cannot run, $(FINAL_GDS) is missing"; exit 1; }
+	@klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(DESIGN) \
+	    -rd report=$(abspath $(CHECK_DIR))/density/density.lyrdb -rd log=$(abspath $(CHECK_DIR))/density/density.log \
+	    -rd threads=$(CHECK_THREADS) -rd run_mode=deep > $(CHECK_DIR)/density/density.out 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/density/density.out; exit 1; }
+	@grep -o '[A-Za-z0-9]* *Density % = .*' $(CHECK_DIR)/density/density.out > $(CHECK_DIR)/density/table.txt || true
+	@test $$(wc -l < $(CHECK_DIR)/density/table.txt) -ge 10 \
+	    || { echo "density: no table in $(CHECK_DIR)/density/density.out"; exit 1; }
+	@cat $(CHECK_DIR)/density/table.txt
 
 # The feed points are committed. This writes them afresh and replaces
 # the committed file only where they changed.

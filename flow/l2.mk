@@ -54,12 +54,17 @@ L2_TAG_BAND   = 148
 L2_PIN_TRACKS = 5
 L2_PIN_ORDER ?= views/l2/pin_order.csv
 
+# The tag band's clock is split into four segments along x, each with
+# its own trunk and tap, so that no tree below a tap spans the whole
+# width (choshi-TSYNC Specification, section 15.5).
+L2_TAG_SEGMENTS = 4
+
 # The copy's RTL is listed when the recipe runs, since the copy may not
 # exist yet when make reads this file.
 L2_VARS = LANES=2 RTL_FILES="$$(ls $(L2_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
           FLOORPLAN_DIE_WIDTH=$(L2_DIE_WIDTH) FLOORPLAN_DIE_HEIGHT=$(L2_DIE_HEIGHT) \
           FLOORPLAN_CHANNEL=$(L2_CHANNEL) FLOORPLAN_LANE_BAND=$(L2_LANE_BAND) FLOORPLAN_TAG_BAND=$(L2_TAG_BAND) \
-          FLOORPLAN_PIN_TRACKS=$(L2_PIN_TRACKS) \
+          FLOORPLAN_PIN_TRACKS=$(L2_PIN_TRACKS) CTS_TAG_SEGMENTS=$(L2_TAG_SEGMENTS) \
           FLOORPLAN_PIN_ORDER=$(L2_PIN_ORDER) SCAN_SIM_DIR=build/scan_sim_l2
 
 # ------------------------------------------------------------------
@@ -124,10 +129,8 @@ l2-internal-checks:
 # Sign-off
 # ------------------------------------------------------------------
 
-# The sign-off command on the derivative's database in every mode and
-# corner, then its own checks. Items that fail stand in signoff/pending
-# with their figures, so the command ends open, never with the release
-# bars. L2_SIGNOFF_ARGS = --record renews its rows of runs/signoff.csv.
+# The sign-off command with the release bars on the derivative's
+# database in every mode and corner, then its own checks
 L2_SIGNOFF_DIR  ?= build/signoff/tsync_l2
 L2_SIGNOFF_ARGS ?=
 L2_IR_SOURCES    = flow/checks/ir_sources_l2.toml
@@ -136,13 +139,22 @@ L2_OWN_CHECKS    = $(OWN_CHECKS) antenna-strict l2-internal-checks
 .PHONY: l2-signoff l2-own-checks l2-views-commit
 l2-signoff: l2-clock-views
 	@status=0; \
-	signoff run signoff/tsync_l2.toml --out $(L2_SIGNOFF_DIR) $(L2_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tsync_l2.toml --release --out $(L2_SIGNOFF_DIR) $(L2_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory l2-own-checks || status=1; \
 	exit $$status
 
 l2-own-checks:
 	@$(MAKE) --no-print-directory own-checks BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
 	    IR_DB=$(L2_DIR)/3_pdn.odb IR_SOURCES=$(L2_IR_SOURCES) OWN_CHECKS="$(L2_OWN_CHECKS)"
+
+# The hand-off package of release 2.0, from the clock ECO's database
+.PHONY: l2-handoff
+l2-handoff: l2-clock-views
+	@$(MAKE) --no-print-directory -o eco handoff BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS)
+
+.PHONY: l2-density
+l2-density:
+	@$(MAKE) --no-print-directory density BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR)
 
 # The committed views of the derivative, compared by the sign-off
 # command with those that the flow writes

@@ -128,7 +128,19 @@ proc is_gate {inst} {
 # tree 0.46 ns late with 0.79 ns of spread.
 set core_center [[$block getCoreArea] xCenter]
 
-proc sink_groups {net} {
+# The tag band at a clock's root can be split into segments along x,
+# each with its own trunk and tap. On the wider two-lane outline one tap
+# for the whole band left its east end 0.2 ns late, behind the deepest
+# tree that the builder grew below any tap.
+set tag_segments [expr {[info exists ::env(CTS_TAG_SEGMENTS)] ? $::env(CTS_TAG_SEGMENTS) : 1}]
+set core_west    [[$block getCoreArea] xMin]
+set core_width   [[$block getCoreArea] dx]
+
+proc tag_segment {x} {
+    return [expr {min($::tag_segments - 1, ($x - $::core_west) * $::tag_segments / $::core_width)}]
+}
+
+proc sink_groups {net {segmented 0}} {
     set groups {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -141,7 +153,11 @@ proc sink_groups {net} {
         } else {
             lassign [$iterm getAvgXY] ok x y
             set branch [band $x $y]
-            if {[[$inst getMaster] isBlock]} { append branch _sram }
+            if {[[$inst getMaster] isBlock]} {
+                append branch _sram
+            } elseif {$segmented && $branch eq "tag" && $::tag_segments > 1} {
+                append branch _[tag_segment $x]
+            }
         }
         dict lappend groups $branch $iterm
     }
@@ -196,7 +212,7 @@ proc add_leaves {name tap_net iterms} {
 # One buffered branch from the driver net to each group. A clock gate
 # ends its branch, and its own sinks branch again from its output.
 proc grow_branches {prefix driver_net start_x start_y} {
-    set groups [sink_groups $driver_net]
+    set groups [sink_groups $driver_net [expr {$prefix in {clk_core clk_ring}}]]
     dict for {branch iterms} $groups {
         set name $prefix/$branch
         set first [[lindex $iterms 0] getInst]

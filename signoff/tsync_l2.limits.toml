@@ -95,3 +95,14 @@ max    = 2000
 [[goal]]
 figure = "bench_binner_drops"
 max    = 0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# The derivative's outline is fixed with its floorplan: 1,832.64 um x
+# 1,224.72 um, 3:2 with the long side east-west, from 52% starting
+# utilization of its scan-inserted netlist.
+[[goal]]
+figure = "die_area_um2"
+max    = 2244500
