@@ -2087,10 +2087,17 @@ still hold the 68 edge pins, so their pitch closes to five Metal3 tracks
 15.5 Clock tree
 ---------------
 
-The derivative takes the clock tree of section 12.6 and its limits. At its
-width the tag branch reaches about 1,040 um east of the clock pin, and the
-tree stage's port balance slows early port registers by giving their leaf
-drivers a smaller size. On the routed database a clock ECO
+The derivative takes the clock tree of section 12.6 and its limits, with
+one change. Its tag band is 1,817 um wide, and a single tap at the band's
+centroid left the tree builder a tree across the whole width, whose east
+end, about 1,040 um east of the clock pin, came 0.2 ns later than the rest
+of the band. The tag band of each clock's root is therefore split into four
+segments of equal width (``L2_TAG_SEGMENTS``), each with its own trunk from
+the root and its own tap, and the branch balance of section 12.6 pads the
+early segments up to the latest branch. Release 1.x keeps one segment.
+
+The tree stage's port balance slows early port registers by giving their
+leaf drivers a smaller size. On the routed database a clock ECO
 (``make l2-clock-eco``) therefore resizes leaf drivers on the extracted
 wires. A leaf driver with a clock pin over 0.22 ns of slew at slow takes
 the next larger size, because 0.22 ns at slow is about 140 ps at
