@@ -82,26 +82,28 @@ $(addprefix l2-,$(L2_STAGES)): l2-%:
 	@$(MAKE) --no-print-directory $* BUILD_DIR=$(L2_DIR) $(L2_VARS)
 
 # ------------------------------------------------------------------
-# Clock-leaf ECO on the routed database
+# Clock-leaf and diode ECO on the routed database
 # ------------------------------------------------------------------
 
 # The leaf drivers over the clock-pin slew are resized on the repaired
-# database in a folder of its own, and the release 1.0 finishing, stream
-# and view stages then run there on the result. A clock pin over 0.22 ns
-# at slow is over about 140 ps at typical, against the 150 ps limit. The
-# SRAM clock pins are kept within 0.56 ns of the latest register at slow,
+# database in a folder of its own, the SRAM inputs of L2_ANTENNA_PINS
+# get a diode at the pin, and the release 1.0 finishing, stream and view
+# stages then run there on the result. A clock pin over 0.22 ns at slow
+# is over about 140 ps at typical, against the 150 ps limit. The SRAM
+# clock pins are kept within 0.56 ns of the latest register at slow,
 # which the skew limit of 0.6 ns allows once the 5% derate is added.
 L2_CLOCK_DIR ?= build/tsync_l2_clock
 export L2_CLOCK_START = $(L2_DIR)/6_eco.odb
 export L2_CLOCK_SLEW  = 0.22
 export L2_CLOCK_SRAM_LEAD = 0.56
+export L2_ANTENNA_PINS = l2/antenna_pins.txt
 
 .PHONY: l2-clock-eco l2-clock-gds l2-clock-views
 l2-clock-eco l2-clock-gds l2-clock-views: BUILD_DIR = $(L2_CLOCK_DIR)
 
 l2-clock-eco: l2-eco
 	$(call stage,6_eco,$(L2_CLOCK_START) flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl \
-	    flow/l2_clock_eco.tcl $(SDC_FUNC),L2_CLOCK_SLEW L2_CLOCK_SRAM_LEAD CTS_BUF_LIST ECO_ANTENNA_ROUNDS ROUTE_% RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/l2_clock_eco.tcl)
+	    flow/l2_clock_eco.tcl $(L2_ANTENNA_PINS) $(SDC_FUNC),L2_CLOCK_SLEW L2_CLOCK_SRAM_LEAD CTS_BUF_LIST ECO_ANTENNA_ROUNDS ROUTE_% RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/l2_clock_eco.tcl)
 
 l2-clock-gds: l2-clock-eco
 	@$(MAKE) --no-print-directory -o eco gds BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# l2_clock_eco.tcl    clock-leaf resizing on the routed derivative
+# l2_clock_eco.tcl    clock leaves and SRAM diodes on the derivative
 # ------------------------------------------------------------------
 
 # The port balance of the tree stage slows early port registers by
@@ -168,11 +168,50 @@ dict for {name change} [dict merge $resized $slowed] {
     replace_cell [get_cells $name] [lindex $change 1]
 }
 
-# Only the resized buffers are free, so each moves to the nearest free
-# sites that hold it.
+# ------------------------------------------------------------------
+# Diodes beside SRAM inputs
+# ------------------------------------------------------------------
+
+# The strict antenna deck leaves out a diode that only a higher metal
+# joins. Each SRAM input listed in L2_ANTENNA_PINS gets an
+# sg13g2_antennanp placed at its pin, so that the router joins the diode
+# close to the gate on a low metal.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [string map {\\ ""} [$inst getName]] $inst
+    }
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+set stream [open $::env(L2_ANTENNA_PINS)]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign [regexp -inline -all {\S+} $line] inst_name pin_name
+    if {![dict exists $macros $inst_name]} {
+        error "$::env(L2_ANTENNA_PINS) names $inst_name, which is no SRAM of the database"
+    }
+    set iterm [[dict get $macros $inst_name] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$::env(L2_ANTENNA_PINS) names $inst_name $pin_name, which has no net"
+    }
+    set diode [odb::dbInst_create $block $diode_master l2_diode_[llength $diodes]]
+    [$diode findITerm A] connect [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes [$diode getName]
+    puts $report [format "diode %-14s on %-12s for %s %s" [$diode getName] [[$iterm getNet] getName] $inst_name $pin_name]
+}
+close $stream
+puts $report "SRAM input diodes: [llength $diodes]"
+
+# Only the resized buffers and the diodes are free, so each moves to the
+# nearest free sites that hold it.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists [dict merge $resized $slowed] [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists [dict merge $resized $slowed] [$inst getName]]
+        && [$inst getName] ni $diodes} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
