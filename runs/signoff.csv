@@ -41,16 +41,16 @@ tsync_l2,bench_acquire_cycles,13011
 tsync_l2,bench_binner_drops,0
 tsync_l2,bench_lanes,2
 tsync_l2,bench_track_cycles,1379
-tsync_l2,cell_area_um2,690085
+tsync_l2,cell_area_um2,690074
 tsync_l2,core_area_um2,2.19818e+06
 tsync_l2,die_area_um2,2.24447e+06
 tsync_l2,excepted_endpoints,506
 tsync_l2,exceptions,10
-tsync_l2,hold_slack_ns,0.055742
+tsync_l2,hold_slack_ns,0.055738
 tsync_l2,max_delays_ns,26.1
 tsync_l2,period_ns,8.7
-tsync_l2,power_mw,41.8363
+tsync_l2,power_mw,41.8378
 tsync_l2,setup_slack_ns,0.712821
 tsync_l2,synth_cells,48792
 tsync_l2,timed_endpoints,16989
-tsync_l2,wire_length_um,2.62368e+06
+tsync_l2,wire_length_um,2.62403e+06
