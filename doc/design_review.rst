@@ -262,8 +262,8 @@ Table 1 lists the findings.
        section 15.4).
      - R24: 263 nets crossed the middle row, the global route at placement
        had no overflow, and the congestion map has no routing cell over
-       capacity there. R25: no overflow after the tree, no router marker,
-       and R27 after the clock ECO.
+       capacity there. R25 and R28: no overflow after the tree and no
+       router marker.
    * - DR23
      - The plan's antenna fix gave the SRAM input pins a gate area, but the
        kit's SRAM views already have one (0.20085 um2 on each input of the
@@ -272,13 +272,18 @@ Table 1 lists the findings.
        only a higher metal joins.
      - medium
      - The strict deck is an own check of the derivative
-       (``make antenna-strict``), failing above a ratio of 220. The planned
-       diode beside each marked SRAM input, joined on Metal2 near the pin,
-       is not yet in the derivative's flow.
+       (``make antenna-strict``), failing above a ratio of 220, and runs on
+       every new layout of it. The derivative's clock ECO places a diode at
+       each SRAM input of ``l2/antenna_pins.txt``, the inputs that the deck
+       marked over its bar on R28.
      - ``make antenna-strict`` on R20's GDS fails on the 270.8 net (run
-       record "Strict antenna check on R20's GDS"). On R25 it passed, with
-       three nets at 201.6 to 202.1 (run record "R25"). The diode fix is
-       open.
+       record "Strict antenna check on R20's GDS"). It passed on R25 and R27
+       (highest ratio 202.1) and failed on R28 (244.9 and 220.1, a tie-low
+       net into FFT bank 1 and an address net into binner bank 1). It
+       passed on R30 with four diodes and no marker, and on R31, which keeps
+       the diodes of the two nets over the bar, with two twiddle inputs
+       standing at 207.3 and 203.4 (run record "R28
+       to R31").
    * - DR24
      - The tag band was sized at equal cell density, not from its routing
        demand. At 147.6 um its horizontal layers stood at 0.82 of capacity
@@ -290,16 +295,17 @@ Table 1 lists the findings.
        placed to the same mean usage (0.82) and 4 overflows, because the
        placer fills either band to the same density, so the height alone
        does not relieve it.
-     - R25 routed with no overflow and no router marker after the tree.
-       R26 (trial placement at 171.6 um) measured the usage.
+     - R25 and R28 routed with no overflow and no router marker after the
+       tree. R26 (trial placement at 171.6 um) measured the usage, and R29
+       showed that the SRAM straps take none of it (DR28).
    * - DR25
      - The twiddle table's 186 pins face west on Metal2, and 106 of them lie
        beside bank 1, across a 30 um gap of keep-outs with about 91 free
        vertical tracks. R23 overflowed at that corner.
      - medium
-     - Open. Moving the table to the east core edge would need a change of
+     - None. Moving the table to the east core edge would need a change of
        the release 1.0 floorplan script, which the derivative runs
-       unchanged.
+       unchanged, and no run has met congestion there since R24.
      - R24 and R25: no overflow there at placement or after the tree, and
        no router marker.
    * - DR26
@@ -310,45 +316,52 @@ Table 1 lists the findings.
      - Section 15.1 now says that the order of the pins is release 1.x's and
        their offsets are the derivative's own, in ``views/l2/pin_order.csv``.
      - The floorplan stage's comparison with ``views/l2/pin_order.csv``
-       (R24, R25). R26 showed that a tag band of 171.6 um gives exactly the
-       offsets of release 1.x.
+       (R24, R25, R28, R31). R26 showed that a tag band of 171.6 um gives
+       exactly the offsets of release 1.x. The offsets stay the derivative's own,
+       because that band raised the insertion delay by 0.15 ns, and the
+       Integration Notes, section 11, tell the chip that a tag router
+       serves one kind of copy.
    * - DR27
      - No insertion-delay budget was derived for the larger outline, whose
        far tag-band corner lies about 1,041 um east of the clock pin against
        926 um in release 1.x, at a margin of 0.118 ns in R10.
      - medium
-     - None in the tree. The derivative's clock ECO resizes the leaf
-       drivers over 0.22 ns of slew at slow and slows the SRAM clock
-       buffers that lead the latest register by over 0.56 ns
-       (specification, section 15.5).
-     - R25 and R27, ``make l2-own-checks`` (clock check): insertion delay
-       2.406 ns at slow in both, skew 0.619 ns in R25 and 0.600 ns in R27,
-       port spread 0.182 ns and 0.081 ns.
+     - The tag band's clock is split into four segments with their own
+       trunks and taps, and a clock ECO resizes the leaf drivers over
+       0.22 ns of slew at slow and slows the SRAM clock buffers that lead
+       the latest register by over 0.56 ns (specification, section 15.5).
+     - ``make l2-own-checks`` (clock check): insertion delay at slow
+       2.406 ns in R25 and R27 and 2.256 ns in R28 and R31, skew 0.619 ns,
+       0.600 ns and 0.455 ns, port spread 0.182 ns, 0.081 ns and 0.077 ns.
    * - DR28
      - Metal5 over the SRAMs reads 93 to 100% used in the global route with
        no wire on it, so the east-west traffic south of the lane band has
        only the tag band, and the congestion map greyed the SRAMs.
      - medium
-     - Open. The SRAM straps of the power grid take those tracks in the
-       global router's view, as in release 1.x. The bands are counted
-       without Metal5 over the rows.
-     - Not covered. The global route with and without the straps was not
-       run.
+     - None. With the straps removed the global router still counts no
+       Metal5 resources over the SRAM areas (0.926 of capacity used), so
+       the straps are not the cause, and the tag band's usage is unchanged.
+       The bands stay counted without Metal5 over the rows.
+     - R29 (global route at placement with and without the straps, run
+       record "R28 to R31", section 6).
    * - DR29
      - The grid of release 1.x was taken over without a current estimate
        for two lanes, and the locked limits hold 3% for the whole drop.
      - medium
      - The sign-off IR check and the own feed points judge the derivative's
        drop on the chip's assumed straps (Integration Notes, section 4).
-     - R25 and R27, the sign-off IR check with
-       ``flow/checks/ir_sources_l2.toml``: 0.138% (1.65 mV) at 41.3 mW.
+     - R25, R27 and R31, the sign-off IR check with
+       ``flow/checks/ir_sources_l2.toml``: 0.138% (1.65 mV) at 41.3 mW in
+       R27 and 0.135% (1.62 mV) at 41.8 mW in R31.
    * - DR30
      - The derivative's outline is not in its locked limits, so no check
        holds the die area.
      - medium
-     - Open until the outline joins the locked limits. The floorplan check
-       holds the die to the settings.
-     - ``make l2-check`` (R24, R25).
+     - The outline is a goal of the locked limits, a die area of at most
+       2,244,500 um2, and the floorplan check holds the die to the
+       settings.
+     - ``make l2-check`` (R24, R25), and the goals check of the release
+       sign-off on R31.
    * - DR31
      - The soft-blocked channels (61,725 um2 between their keep-outs) count
        as placeable, so the logic sits at 54.9% outside them, not 51.7%.

@@ -1014,3 +1014,192 @@ of 'signoff help closing') marks four nets into SRAM inputs, the same in
 R20 and R22, at cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against
 a limit of 200. The one at 270.8 enters ``u_fft/u_fft_bank1``. The
 sign-off command's antenna check passed on both layouts.
+
+
+11 Release 2.0: two-lane derivative
+===================================
+
+Release 2.0 is the two-lane derivative ``tsync_l2``, run R31 (run record
+"R28 to R31"). It has the ports, registers, modes and pin order of
+release 1.1 with ``LANES = 2``, on a larger outline of its own. Sections 2 to 8 hold for it except where
+this section gives other figures. A row of copies must be all of release
+2.0 or all of release 1.x, because the pin offsets differ (section 11.2).
+
+11.1 Views
+----------
+
+``make l2-handoff`` writes the package of release 2.0 from the clock
+ECO's database into ``build/tsync_l2_clock/handoff/``, with the files and
+names of Table 1 and a manifest of their checksums. The LEF and the three
+Liberty models are also held in ``views/l2/``, beside the pin order, and
+every sign-off run of the derivative compares them with the rebuilt ones.
+The Liberty models carry the clock-tree latency in the same form as
+release 1.x (section 2.2).
+
+11.2 Outline and pins
+---------------------
+
+The outline is 1,832.64 um by 1,224.72 um, so the row of four measures
+7,330.56 um by 1,224.72 um, with the copies at a pitch of 1,832.64 um in
+orientation R0. The 68 edge pins of each side lie on Metal3 at a pitch of
+2.10 um, and the north pins on Metal4 at 2.88 um. Table 21 gives the
+offsets, counted as in Tables 2 and 3. The order of the pins is that of
+release 1.x, but every offset differs, so a tag router, tag receiver or
+ring master built for one release does not meet the pins of the other.
+
+.. list-table:: Table 21. Pin offsets of release 2.0 against release 1.x (um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - Release 2.0
+     - Release 1.x
+   * - ``scan_in`` and ``scan_out``, bits 3 to 0
+     - 202.44 to 208.74
+     - 200.34 to 207.90
+   * - ``ring_in_data`` and ``ring_out_data``, bits 7 to 0
+     - 210.84 to 225.54
+     - 210.42 to 228.06
+   * - ``ring_in_valid`` and ``ring_out_valid``
+     - 227.64
+     - 230.58
+   * - ``tag_in_time`` and ``tag_out_time``, bits 47 to 0
+     - 229.74 to 328.44
+     - 233.10 to 351.54
+   * - ``tag_in_source`` and ``tag_out_source``, bits 5 to 0
+     - 330.54 to 341.04
+     - 354.06 to 366.66
+   * - ``tag_in_valid`` and ``tag_out_valid``
+     - 343.14
+     - 369.18
+   * - ``scan_en``, ``rst_core_n``, ``clk_core``, ``clk_ring``, ``rst_ring_n``
+     - 778.08 to 789.60
+     - 737.76 to 749.28
+
+The abutment check placed two copies of R31 from the LEF and found no gap
+between any of the 68 pin pairs.
+
+11.3 Clock latency
+------------------
+
+Table 22 gives the latency of both trees of R31 in the form of Table 4.
+The chip balances the four ``clk_core`` pins to one another as in section
+2.3, against the latency of this table, and balances its own registers
+that exchange data with the row against the port registers.
+
+.. list-table:: Table 22. Latency inside one copy, run R31, clock check and Liberty (ns)
+   :header-rows: 1
+   :widths: 11 13 13 19 18 11 15
+
+   * - Corner
+     - clk_core Liberty min, max
+     - clk_ring Liberty min, max
+     - Clock check, clk_core pins
+     - Clock check, port registers
+     - Skew
+     - Clock check, clk_ring pins
+   * - slow
+     - 1.588, 2.021
+     - 1.536, 1.598
+     - 1.801 to 2.256
+     - 1.939 to 2.016
+     - 0.455
+     - 1.706 to 1.771
+   * - typical
+     - 1.015, 1.297
+     - 0.982, 1.022
+     - 1.145 to 1.441
+     - 1.237 to 1.282
+     - 0.296
+     - 1.085 to 1.127
+   * - fast
+     - 0.709, 0.893
+     - 0.691, 0.715
+     - 0.790 to 0.983
+     - 0.852 to 0.884
+     - 0.193
+     - 0.755 to 0.781
+
+Against release 1.x the clk_core tree of release 2.0 is about 0.19 ns
+longer at slow, so a chip tree balanced for one release is off by that
+much for the other. The tag hop between two copies has +0.460 ns of hold
+slack at fast and +5.055 ns of setup slack at slow in functional mode
+(``make l2-own-checks``, abutment).
+
+11.4 Power
+----------
+
+The supply pins are TopMetal1 straps, 2.20 um wide, full height, with 24
+VDD straps at 59.08 um to 1,797.88 um and 24 VSS straps at 21.28 um to
+1,760.08 um, both at a pitch of 75.60 um, and two shorter VSS shapes at
+806.48 um (6.93 um to 212.31 um) and 1,577.12 um (982.17 um to
+1,217.79 um). The chip straps of Table 9 cross them at 288 VDD and 292 VSS
+feed points, which ``flow/checks/ir_sources_l2.toml`` lists.
+
+The sign-off command's static analysis of R31 with ideal supplies at those
+points read 0.121% (1.45 mV) on VDD and 0.135% (1.62 mV) on VSS at
+41.8 mW, the workload's power at the typical corner. That is well within
+the macro's share of 0.5% per rail in Table 10, which holds for release
+2.0 as well. At 1.20 V the power comes to about 35 mA per copy and 140 mA
+for the row.
+
+11.5 Density, antennas and TopMetal2
+------------------------------------
+
+The macro carries no fill. The kit's density deck on R31's GDS read the
+layers of Table 23 over the whole outline, so the chip's fill must bring
+Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 up to their minimums
+over the macro.
+
+.. list-table:: Table 23. Density of release 2.0, R31's GDS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Density
+     - Kit's minimum
+   * - Activ
+     - 33.78%
+     - 35%
+   * - GatPoly
+     - 17.93%
+     - 15%
+   * - Metal1, Metal2, Metal3
+     - 30.89%, 23.19%, 29.02%
+     - 35%
+   * - Metal4, Metal5
+     - 22.82%, 14.10%
+     - 35%
+   * - TopMetal1, TopMetal2
+     - 5.81%, 0.00%
+     - 25%
+
+The kit's antenna deck with a diode counted only where it joins at or
+below a layer (``make antenna-strict``) found no ratio over 220 on R31's
+GDS. Two inputs of the twiddle table stand at 207.3 and 203.4 against the
+kit's 200, and two SRAM inputs carry a diode placed by the flow for that
+deck (run record "R28 to R31", section 4). The chip's antenna check with
+the strict deck should expect those two nets.
+
+The macro has no shape on TopMetal2 (``make topmetal2`` on R31's GDS and
+database), which is the chip's layer for its straps.
+
+11.6 Four copies in a row
+-------------------------
+
+The seam DRC (``make seam-drc`` with the kit's main rules) on R31's GDS
+found no marker at the seam of two copies, nor at the three seams of four
+copies, that one copy alone lacks. The copies abut with no gap, as in
+section 8, and the chip's DRC of the row covers the seams with its own
+layers over them. The two-copy timing check covers the tag, ring and scan
+hops (section 11.3). A row of four was not timed flat.
+
+11.7 What was run
+-----------------
+
+On R31 the sign-off command ran with the release bars in both modes at the
+three corners, and the own checks, the scan shift simulation, the density
+deck and the seam DRC ran as this section states. Flat timing of a row of
+four copies, the chip's tree and the chip's IR drop up to the feed points
+were not run. The sign-off DRC checks the SRAMs as black boxes, and the
+seam DRC reads their layouts.

@@ -272,3 +272,100 @@ routed again missed (648, 243 and 2,092). Its sign-off with ``--release``
 ended ``SIGNOFF FAIL tsync_eco1: 28 passed; failed: frozen, slack,
 electrical, goals, record``. Its causes and the changes that R22 makes are
 in the run records of R21 and R22.
+
+
+3 Release 2.0
+=============
+
+Release 2.0 is the two-lane derivative ``tsync_l2``: release 1.1's logic
+with ``LANES = 2`` and each lane keeping its own pass-setting registers,
+on an outline of 1,832.64 um by 1,224.72 um (choshi-TSYNC Specification,
+section 15). Its layout is run R31, built by the flow of commit 8d6512e
+from the placement of R24 (run record "R28 to R31"), and release 2.0 is
+that commit with these notes (section 3.4).
+
+3.1 Changes from release 1.1
+----------------------------
+
+.. list-table:: Table 6. Release 2.0 against release 1.1
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Butterfly lanes
+     - 1
+     - 2
+   * - Outline
+     - 1,676.64 x 1,122.66 um
+     - 1,832.64 x 1,224.72 um
+   * - Cells placed, cell area
+     - 35,531, 510,354 um2 (R22)
+     - 50,455, 690,074 um2 (R31)
+   * - FFT channels, lane band, tag band
+     - release 1.0's floorplan
+     - 180 um, 431 um, 148 um
+   * - Edge pin pitch
+     - 2.52 um
+     - 2.10 um, at other offsets
+   * - Tag-band clock
+     - one tap
+     - four segments with their own trunks
+   * - Clock-leaf and diode ECO on the routed database
+     - none
+     - ``make l2-clock-eco``: no leaf resized in R31, diodes at two SRAM
+       inputs
+
+The register map, ports and modes are those of release 1.1. Software sees
+the second lane only in the acquisition time, which the bench measures at
+13,011 cycles for a 2,048-point correlation against the limit of 15,000.
+
+3.2 What is signed off
+----------------------
+
+``signoff run signoff/tsync_l2.toml --release`` on R31 at commit 8d6512e
+passed every check in both modes at the slow, typical and fast corners,
+with the locked outline goal, in 23 minutes 45 seconds::
+
+    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
+
+Setup is +0.713 ns at slow and hold +0.056 ns at fast, the clock-pin slew
+at typical 111.0 ps, the static drop 0.135% at 41.8 mW, DRC and LVS clean,
+the bench, mutants (96.7%) and coverage (99.5% of lines) of the two-lane
+copy, its two faults caught by the internal-net checks, the rebuilt views
+and the record 19 of 19. ``make l2-own-checks`` passed every own check on
+the same database: clock insertion delay 2.256 ns, skew 0.455 ns and
+port-register spread 0.077 ns at slow, hold share 1.51%, TopMetal2, the
+Liberty models within 22 ps, two abutted copies with the seam DRC, the IR
+feed points, the strict antenna deck (highest ratio 207.3) and the copy's
+internal-net checks. ``make l2-scan-sim`` on the same database ended
+SCAN PASS. The run record "R28 to R31" gives the details.
+
+3.3 Pending items and known weaknesses
+--------------------------------------
+
+``signoff/pending`` is empty in this release. The known weaknesses are these:
+
+- The pin offsets differ from release 1.x (DR26), so a row holds copies of
+  one release only.
+- The tag band stands at 0.82 of its horizontal capacity at placement
+  (DR24). The global router counts no Metal5 over the SRAMs, with or
+  without the straps (R29), and opening it was not tried.
+- The twiddle table faces bank 1 (DR25). No run has met congestion there.
+- The macro carries no fill, and the density deck reads every metal under
+  its minimum (Integration Notes, section 11.5).
+- The ECO's scripts, the clock ECO among them, repeat exactly only at eight
+  threads. ``flow/l2_clock_eco.tcl`` repeats the repair stage's extraction
+  procedure, because moving it into a shared file would change an input of
+  release 1.0's repair stage.
+- The locked limits plan 62,000 cells, twice the specification's size of
+  about 31,000 standard cells, so the size check does not hold the design
+  to it.
+
+3.4 Release commit and fresh clone
+----------------------------------
+
+Release 2.0 is commit 8d6512e with these notes. ``make signoff`` at every
+level from a fresh clone of it, with an empty build folder and the locked
+limits beside it, was started and had not ended when this was written.

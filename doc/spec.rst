@@ -2084,8 +2084,8 @@ still hold the 68 edge pins, so their pitch closes to five Metal3 tracks
 (2.10 um). They lie from 202.44 um to 343.14 um above the south edge, and
 ``views/l2/pin_order.csv`` gives every offset.
 
-15.5 Clock tree
----------------
+15.5 Clock tree and diodes
+--------------------------
 
 The derivative takes the clock tree of section 12.6 and its limits, with
 one change. Its tag band is 1,817 um wide, and a single tap at the band's
@@ -2107,3 +2107,13 @@ smaller size, because the clock check, with the 5% derate, reads such a
 lead about 5% longer, against the skew limit of 0.6 ns. Only the nets of
 the resized buffers are routed again, and the finishing, stream and view
 stages then run on the result.
+
+The same stage places an ``sg13g2_antennanp`` at each SRAM input listed
+in ``l2/antenna_pins.txt`` and routes its net again. The kit's antenna
+deck counts a diode that only a higher metal joins, and the strict copy of
+it, an own check of the derivative, does not. Where the placer leaves a
+tie cell or driver hundreds of um from an SRAM input, the net can climb to
+Metal4 or Metal5 before it meets any diffusion, and the SRAM gate then
+carries the cumulative ratio of every lower layer. A diode at the pin is
+joined on a low metal and removes that ratio. The list holds the inputs
+that the strict deck marked on the layout without diodes.

@@ -282,6 +282,45 @@ router's markers.
      - n/a (incremental route)
      - 0
      - 688,661
+   * - R28
+     - 2026-12-27
+     - derivative, R24 with the tag band's clock in four segments, through
+       tree, routing, repair, clock ECO, GDS and own checks
+     - +0.713
+     - 0.000
+     - +0.154 (fast +0.056)
+     - 0
+     - 0
+     - 690,063
+   * - R29
+     - 2026-12-27
+     - derivative trial, global route of R24 with the SRAM straps removed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R30
+     - 2026-12-27
+     - derivative, R28 with diodes at four SRAM inputs; sign-off stopped at
+       a capacitance miss
+     - +0.713
+     - 0.000
+     - +0.154 (fast +0.056)
+     - n/a (incremental route)
+     - 0
+     - 690,085
+   * - R31
+     - 2026-12-27
+     - derivative, R28 with diodes at two SRAM inputs, through GDS and
+       sign-off; release 2.0
+     - +0.713
+     - 0.000
+     - +0.154 (fast +0.056)
+     - n/a (incremental route)
+     - 0
+     - 690,074
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
@@ -289,8 +328,8 @@ The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r10_parasitic_correlation.rst``, ``r11b_r15_closure.rst``,
 ``r17_r19_repair_and_ports.rst``, ``r21_eco1_source_masks.rst`` and
 ``r22_eco1_room.rst``, and for the two-lane derivative
-``r23_r24_l2_placement.rst``, ``r25_l2_first_pass.rst`` and
-``r26_r27_l2_clock.rst``.
+``r23_r24_l2_placement.rst``, ``r25_l2_first_pass.rst``,
+``r26_r27_l2_clock.rst`` and ``r28_r31_l2_release.rst``.
 ``seam_drc.rst`` records the seam DRC of R20's GDS, and
 ``antenna_strict.rst`` the strict antenna deck on the GDS of R20 and R22.
 The sign-off command's recorded figures are in ``signoff.csv``.
@@ -302,4 +341,5 @@ check passed. From R12 on, the tree-stage figures are on the placement
 estimate at the end of the tree stage. R18's overflow is
 the routing stage's global route, since the run stopped there. The
 derivative's runs R23, R24 and R26 give their placement figures, and
-R26's hold is that of placement with ideal clocks.
+R26's hold is that of placement with ideal clocks. R29 was a global route
+at placement only.

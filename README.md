@@ -8,7 +8,9 @@ Local and remote tags are counted into circular histograms, a memory-based FFT
 cross-correlates them, and a tracking loop keeps offset and drift locked. A
 register ring on its own 25 MHz clock configures the macro. Four copies abut in
 a row on the chip, one per remote link. The design has one butterfly lane
-(`LANES = 1`), about 32,000 cells and seven SRAMs.
+(`LANES = 1`), about 32,000 cells and seven SRAMs. Release 1.1 adds source
+masks as an ECO, and release 2.0 is a two-lane derivative on a larger
+outline (sections below).
 
 ![Routed macro, one lane (run R20)](runs/final_routed.png)
 
@@ -47,14 +49,17 @@ and on the kit's own extraction in sign-off.
 ## Sign-off
 
 Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts.
-`make signoff` rebuilds the macro from the RTL to the GDS and the hand-off
-views, runs the command on the result in both modes (`func`, `shift`) at the
-slow, typical and fast corners, and then runs the project's own checks. The
-command's report is in `build/signoff/tsync/`, the own checks' output in
-`build/checks/`. It then builds the ECO of release 1.1 and runs
-`make eco1-signoff`, whose report is in `build/signoff/tsync_eco1/` and own
-checks in `build/checks_eco1/`. Both sign-off runs use `--release`, so
-`make signoff` passes only when both releases pass with nothing open.
+`make signoff` rebuilds every release from the RTL and signs each off with
+the release bars (`--release`), in both modes (`func`, `shift`) at the slow,
+typical and fast corners, followed by its own checks. Release 1.0 and then
+the ECO of release 1.1 on its database run in one sequence
+(`make signoff-1x`), and the two-lane derivative of release 2.0
+(`make l2-signoff`) beside it. The command's reports are in
+`build/signoff/tsync/`, `build/signoff/tsync_eco1/` and
+`build/signoff/tsync_l2/`, the own checks' output in `build/checks/`,
+`build/checks_eco1/` and `build/checks_l2/`, and each sequence's log in
+`build/signoff_logs/`. The target prints every verdict line at the end and
+passes only when all three releases pass with nothing open.
 
 On R20 the command passed every check in both modes at every corner: setup,
 hold, electrical, clocks, DRC, LVS, antenna, routing, IR drop, gate-level
@@ -75,7 +80,7 @@ release fault `liberty_arc_moved`) ran on the build of R20 at commit a8e27d5
 and ended `SIGNOFF PASS tsync: 32 passed` in 12 minutes, and again at commit
 6499499 with the seam fault added (10 faults of 10) and all seven own checks
 passing. From release 1.1 on,
-`make signoff` runs the command with `--release` for both configurations.
+`make signoff` runs the command with `--release` for every configuration.
 
 ## Release 1.1: source masks as an ECO
 
@@ -142,79 +147,81 @@ clone of it, with an empty `build/` and the locked limits beside it, ran
 tsync_eco1: 33 passed`, all own checks of both passed, and the final DEF
 files equal those of R20 and R22 byte for byte.
 
-## Two-lane derivative tsync_l2
+## Release 2.0: two-lane derivative tsync_l2
 
-The derivative `tsync_l2` has the function of release 1.1 with both
-butterfly lanes (`LANES = 2`), so that a 2,048-point correlation takes
-13,011 cycles and a 256-point window 1,379 without scaling. It is built
-from a copy of the frozen RTL with the release 1.1 patch and
+Release 2.0 is the derivative `tsync_l2`, with the function of release 1.1
+and both butterfly lanes (`LANES = 2`), so that a 2,048-point correlation
+takes 13,011 cycles and a 256-point window 1,379 without scaling. It is
+built from a copy of the frozen RTL with the release 1.1 patch and
 `l2/lanes.patch` (`make l2-source`), which sets `LANES` and keeps each
 lane's pass-setting registers apart. The release 1.0 stage scripts run on
-it unchanged in `build/tsync_l2/`, with the settings of `flow/l2.mk`:
+it in `build/tsync_l2/`, with the settings of `flow/l2.mk`:
 `make l2-synth`, `l2-floorplan`, `l2-place`, `l2-check`, `l2-cts`,
 `l2-route`, `l2-eco`, `l2-scan-sim`, `l2-pin-order` and
-`l2-congestion-map`. The clock-leaf ECO then works on the repaired
-database in `build/tsync_l2_clock/` (`make l2-clock-eco`, `l2-clock-gds`,
-`l2-clock-views`), and `make l2-signoff` runs the sign-off command and
-the own checks (`make l2-own-checks`) on its result. Its sign-off configuration is
-`signoff/tsync_l2.toml` with the locked `signoff/tsync_l2.limits.toml`,
-its views are in `views/l2/`, and the Specification, section 15, derives
-its outline, channels and bands. Releases 1.0 and 1.1 keep their own
-scripts, settings and views.
+`l2-congestion-map`. Its tag band's clock is split into four segments,
+each with its own trunk and tap (`L2_TAG_SEGMENTS`; release 1.x keeps one
+and its tree stage writes the same database as before). A clock-leaf and
+diode ECO then works on the repaired database in `build/tsync_l2_clock/`
+(`make l2-clock-eco`, `l2-clock-gds`, `l2-clock-views`): it resizes leaf
+drivers over their slew, and places a diode at each SRAM input of
+`l2/antenna_pins.txt`. `make l2-signoff` runs the sign-off command with
+the release bars and the own checks (`make l2-own-checks`, which add the
+strict antenna deck and the copy's internal-net checks) on its result.
+`make l2-density` runs the kit's density deck, and `make l2-handoff`
+packs the views. Its sign-off configuration is `signoff/tsync_l2.toml`
+with the locked `signoff/tsync_l2.limits.toml`, its views are in
+`views/l2/`, the Specification, section 15, derives its outline,
+channels, bands, tree and diodes, and the Integration Notes, section 11,
+and the Releases, section 3, describe the release.
 
-Its first full pass is run R25, on the placement R24, and its layout is
-R27, the derivative's clock-leaf ECO on R25 (`make l2-clock-eco`), built
-by the flow of commit ac314d1 (run records "R23 and R24", "R25" and "R26
-and R27"). The layout picture is `runs/l2_routed.png`. `.ci/run` on a
-clean clone of commit f0bae13 with an empty HOME passed "12 passed, 0
-failed" in 27 minutes 35 seconds, with the derivative's function checks,
-mutants and coverage and the internal-net checks of both copies in
-`make test`.
+Its layout is run R31, built by the flow of commit 8d6512e from the
+placement of R24 (run records "R23 and R24" and "R28 to R31"). R28 built
+the segmented tree, R29 tested the SRAM straps in the global route, and
+R30 and R31 added the diodes. The layout picture is `runs/l2_routed.png`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lanes, 2,048-point correlation, 256-point window | 2, 15,000, 2,000 cycles | 2, 13,011, 1,379 | bench workload of the copy, sign-off |
 | Binner drops | 0 | 0 | bench workload of the copy, sign-off |
-| Cells | 62,000 | 48,792 synthesized, 50,375 placed | R27, sign-off |
-| Outline | 52% at 3:2 | 1,832.64 x 1,224.72 um, 51.7% | R24, floorplan check |
-| Setup at slow, placement estimate | within about 5% of the period (-0.43 ns) | +0.81 ns | R24 |
-| Global-route overflow at placement, at the middle row | 0 | 0, 0 | R24 |
-| Setup at slow, hold at fast, both modes | met | +0.585 ns, +0.042 ns (both modes) | R27, sign-off |
-| Router markers, antenna nets, slew and load misses | 0 | 0, 0, 0 | R25, R27 |
-| Clock-pin slew at typical | 150 ps | met (178.8 ps in R25) | R27, sign-off |
-| Clock insertion delay at slow | 2.7 ns | 2.406 ns | R27, clock check |
-| Clock skew | 0.6 ns | 0.600 ns at slow (0.619 in R25), 0.427 typical, 0.316 fast | R27, clock check |
-| Port registers within | 0.1 ns | 0.081 ns at slow (0.182 in R25), 0.048 typical, 0.043 fast | R27, clock check |
-| Static IR drop | 3% | 0.138% (1.65 mV) at 41.3 mW | R27, sign-off |
-| Strict antenna deck | ratio 220 | 202.1 (three nets over 200) | R27, `make antenna-strict` |
-| Liberty against extraction | 100 ps | 57 ps | R27, liberty-compare |
-| Two abutted copies, seam DRC | clean | clean, tag hop hold +0.328 ns at fast, no new marker | R27 |
+| Cells | 62,000 | 48,792 synthesized, 50,455 placed | R31, sign-off |
+| Outline | 2,244,500 um2 (locked goal), 52% at 3:2 | 1,832.64 x 1,224.72 um (2,244,471 um2), 51.7% | R24 floorplan check, R31 sign-off |
+| Setup at slow, hold at fast, both modes | met | +0.713 ns and +7.767 ns at slow, +0.056 ns at fast (func, shift) | R31, sign-off |
+| Router markers, antenna nets, slew and load misses | 0 | 0, 0, 0 | R31, sign-off |
+| Clock-pin slew at typical | 150 ps | 111.0 ps | R31, sign-off |
+| Clock insertion delay at slow | 2.7 ns | 2.256 ns (2.406 in R27) | R31, clock check |
+| Clock skew | 0.6 ns | 0.455 ns at slow (0.600 in R27), 0.296 typical, 0.193 fast | R31, clock check |
+| Port registers within | 0.1 ns | 0.077 ns at slow, 0.044 typical, 0.032 fast | R31, clock check |
+| Static IR drop | 3% | 0.135% on VSS (1.62 mV), 0.121% on VDD, at 41.8 mW | R31, sign-off |
+| Strict antenna deck | ratio 220 | 207.3 (two twiddle inputs over 200, diodes at the two inputs over 220 in R28) | R31, `make antenna-strict` |
+| Liberty against extraction | 100 ps | 22 ps | R31, liberty-compare |
+| Two abutted copies, seam DRC of two and four copies | clean | clean, tag hop hold +0.460 ns at fast, no new marker | R31 |
+| Density | kit's minimums, judged on the chip | Activ 33.8%, Metal1 to Metal5 14.1% to 30.9%, no fill | R31, `make l2-density` |
 
-Closed for the derivative: its sources and first synthesis (48,792 cells,
-38,597 without buffers and ties), its outline (Specification, section
-15.3), its floorplan and placement with no overflow, one review of the
-floorplan (DR24 to DR34 of the design review), its tree, routing, repair
-and clock ECO, its GDS and views, the scan shift simulation, the sign-off
-command in both modes at three corners (`SIGNOFF PASS tsync_l2: 32
-passed`, with the record check 19 of 19 at commit f0bae13), every own
-check, and the internal-net checks of its copy, which catch both faults
-planted in it. The sign-off of the derivative runs without the release
-bars, which wait for its release.
+Closed for release 2.0: the segmented tag-band clock, which brought the
+skew at slow from 0.600 ns to 0.455 ns (R28); the diodes at the SRAM inputs
+over the strict deck's bar (R31); the sign-off with the release bars and
+the outline goal, `SIGNOFF PASS tsync_l2: 32 passed` on R31 at commit
+8d6512e, with the record 19 of 19; every own check, the strict antenna deck
+among them; the scan shift simulation; the density deck; the seam DRC of
+four copies; the hand-off package (`make l2-handoff`); and the review rows
+DR22 to DR34, each closed by a named run or left with its reason.
+`make signoff` at every level from a fresh clone of commit 8d6512e was
+started and had not ended when this was written.
 
 Open for the derivative:
-- The skew at slow stands exactly at the limit of 0.6 ns, with no margin.
-  The SRAM branches are left early for the SRAM inputs' hold, and the tag
-  branch ends about 1,040 um east of the clock pin.
-- The diode beside each SRAM input that the strict deck marks is not in its
-  flow. The strict deck passes R27 without it.
-- Its outline is not yet in the locked limits (DR30).
-- The twiddle table stands beside bank 1 as in release 1.x (DR25), and
-  Metal5 over the SRAMs is taken by the grid's straps in the global
-  router's view (DR28). The tag band's horizontal layers run at 0.82 of
-  their capacity on average at placement (DR24).
-- Its pin offsets differ from release 1.x's (DR26). R26 showed that the
-  tag band of release 1.x gives release 1.x's offsets.
-- The macro has no fill, and the density deck was not run on it.
+- Its pin offsets differ from release 1.x's (DR26), so a row holds copies
+  of one release only. R26 showed that the tag band of release 1.x gives
+  release 1.x's offsets, at 0.15 ns more insertion delay.
+- The twiddle table stands beside bank 1 as in release 1.x (DR25). The tag
+  band's horizontal layers run at 0.82 of their capacity on average at
+  placement (DR24), and the global router counts no Metal5 over the SRAMs,
+  with or without the grid's straps (R29, DR28).
+- The macro has no fill, and every metal reads under the kit's minimum
+  density (Integration Notes, section 11.5).
+- The diode list is fixed from R28's strict deck. Two twiddle-table inputs
+  stand under the bar without a diode, because no site lies near their pins.
+- The ECO and the derivative repeat exactly only at eight threads, and
+  `flow/l2_clock_eco.tcl` repeats the repair stage's extraction procedure.
 
 ## RTL freeze
 
@@ -246,10 +253,21 @@ The test command is `make test`. It runs the model tests, the sign-off tool's
 function checks (lock, design, bench, mutants, coverage), the bench again with
 checks on internal nets (`make internal-checks`), the flow through placement
 with the floorplan check, and the early sign-off run on the placed database.
-It then runs the model tests, function checks and internal-net checks of the
-release 1.1 copy, and the function checks (lock, design, bench, mutants and
-coverage) and internal-net checks of a fresh copy of the two-lane
-derivative. `.ci/run` installs the Python packages and calls it.
+It then runs the model tests, the function checks (lock, design and bench)
+and the internal-net checks of the release 1.1 copy, and the same function
+checks and internal-net checks of a fresh copy of the two-lane derivative.
+`.ci/run` installs the Python packages and calls it. The mutants and
+coverage of the two copies are left to their sign-off runs under
+`make signoff`, which run every check of the command.
+
+| Check | `make test` (CI) | `make signoff` |
+|---|---|---|
+| Model tests | 1.0, 1.1 | 1.0, in a fault of the command |
+| Lock, design, bench | 1.0, 1.1, 2.0 | 1.0, 1.1, 2.0 |
+| Mutants, coverage | 1.0 | 1.0, 1.1, 2.0 |
+| Internal-net checks | 1.0, 1.1, 2.0 | 1.1, 2.0 (own checks) |
+| Flow through placement, floorplan check, early sign-off | 1.0 | full flow of every release |
+| Layout checks of the command, own checks | none | 1.0, 1.1, 2.0 |
 
 The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check`, `make cts`, `make route` and `make eco`, each leaving a
