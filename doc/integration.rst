@@ -1021,8 +1021,8 @@ sign-off command's antenna check passed on both layouts.
 
 Release 2.0 is the two-lane derivative ``tsync_l2``, run R31 (run record
 "R28 to R31"). It has the ports, registers, modes and pin order of
-release 1.1 with ``LANES = 2``, on a larger outline of its own. Sections 2 to 8 hold for it except where
-this section gives other figures. A row of copies must be all of release
+release 1.1 with ``LANES = 2``, on a larger outline of its own. Sections
+2 to 8 hold for it except where this section gives other figures. A row of copies must be all of release
 2.0 or all of release 1.x, because the pin offsets differ (section 11.2).
 
 11.1 Views

@@ -59,8 +59,8 @@ gives the branches of clk_core with the widest spread.
 Every register later than 2.14 ns hangs from the one tag-band tap, which
 stood at the branch's centroid (x = 1,121 um). Below it the tree builder
 grew seven levels of ``sg13g2_buf_16`` across a band 1,817 um wide and
-148 um high, and the sinks between x = 1,000 um and 1,700 um came 0.25 ns
-later than the rest of the band. The other branches all end by 2.14 ns,
+148 um high, and sinks between x = 1,000 um and 1,700 um came up to
+0.25 ns later than the rest of the band. The other branches all end by 2.14 ns,
 so the tag branch alone took about 0.15 ns of the skew.
 
 2 Fix and trials
@@ -197,15 +197,17 @@ The diodes of the two banks stand 19 um and 20 um from their pins. Those
 of the twiddle table stand 85 um and 198 um away, because the 30 um gap
 between the table's west face and bank 1 holds no placement site. On R30's
 GDS the strict deck found no marker at all (861 s at six threads), and
-every other own check passed. The sign-off run with the release bars,
-however, failed its electrical check at slow in both modes::
+every other own check passed. The sign-off run with the release bars on
+R30 failed its electrical check at slow in both modes, and was stopped
+there::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fft/u_twiddle/u_macro/A_DOUT[0] 64.48 fF (at most 64)
 
-The two rerouted twiddle nets run beside the table's pins, and their
-coupling took ``A_DOUT[0]``, whose load the repair stage had already
-buffered, past the SRAM's limit. Both twiddle inputs stood under the bar
-of 220 on R28, so R31 lists only the two inputs over it (commit 8d6512e)::
+The two twiddle nets, routed again from diodes south of the table, were
+R30's only change near the table's pins, and ``A_DOUT[0]``, whose load
+the repair stage had already buffered, passed the SRAM's limit of 64 fF
+(R28 had passed it). Both twiddle inputs stood under the bar of 220 on
+R28, so R31 lists only the two inputs over it (commit 8d6512e)::
 
     diode l2_diode_0     on net614       for u_fft/u_fft_bank1/u_macro A_BIST_ADDR[5]
     diode l2_diode_1     on net12938     for u_binner/u_bin_bank1/u_macro A_ADDR[7]
@@ -222,8 +224,9 @@ as on R28 (997 s at six threads)::
 
 Timing and clocks are R28's: setup +0.713 ns at slow and hold +0.056 ns at
 fast in the flow's report, and the clock figures of Table 3. Every own
-check passed on R31 (``make l2-own-checks``), with the hold-buffer share at 1.51%, the Liberty models within 22 ps of flat timing
-at every corner, the tag hop's hold at +0.460 ns at fast, and no new
+check passed on R31 (``make l2-own-checks``), with the hold-buffer share
+at 1.51%, the Liberty models within 22 ps of flat timing at every corner,
+the tag hop's hold at +0.460 ns at fast, and no new
 marker at the seam of two copies, nor at the three seams of four copies
 (``make seam-drc`` with SEAM_COPIES = 4). ``make l2-scan-sim`` with
 SCAN_DB set to R31's final database ended ``SCAN PASS``, with chains of
@@ -241,10 +244,10 @@ slow, typical and fast corners, with the outline goal, in 23 min 45 s::
 
 Its rows of ``runs/signoff.csv`` had been written from R31 beforehand by
 ``signoff run signoff/tsync_l2.toml --only
-placement,routing,power,slack,constrained,exceptions --record``. Table 6
+placement,routing,power,slack,constrained,exceptions --record``. Table 4
 gives the figures.
 
-.. list-table:: Table 6. Sign-off figures of R31
+.. list-table:: Table 4. Sign-off figures of R31
    :header-rows: 1
    :widths: 56 44
 
@@ -271,13 +274,13 @@ gives the figures.
    * - Coverage, lines and branches
      - 99.5%, 99.0%
 
-The kit's density deck (``make l2-density``, four threads) read R30's GDS
-over the whole outline. Table 4 gives its figures, which differ from R28's
-by 0.01 points at most. R31 has two diodes fewer than R30 and was not
-read again. The macro carries no
-fill, so the chip's fill must bring each layer up to its minimum.
+The kit's density deck (``make l2-density``, four threads) read R31's GDS
+over the whole outline. Table 5 gives its figures, which equal R28's
+(R30 read 0.01 points more on Metal3 and less on Metal4). The macro
+carries no fill, so the chip's fill must bring each layer up to its
+minimum.
 
-.. list-table:: Table 4. Density of R30's GDS, kit's density deck
+.. list-table:: Table 5. Density of R31's GDS, kit's density deck
    :header-rows: 1
    :widths: 30 35 35
 
@@ -297,10 +300,10 @@ fill, so the chip's fill must bring each layer up to its minimum.
      - 23.19%
      - 35% to 60%
    * - Metal3
-     - 29.03%
+     - 29.02%
      - 35% to 60%
    * - Metal4
-     - 22.81%
+     - 22.82%
      - 35% to 60%
    * - Metal5
      - 14.10%
@@ -348,9 +351,9 @@ placed database in a scratch folder. A script removed every Metal5 strap
 of the two SRAM grids over the six banks, with their Via4 and TopVia1 cuts
 (7,358 shapes), and the global route of ``flow/congestion_map.tcl`` (four
 threads) ran on the result and, with its resource report, on the unchanged
-database. Table 5 compares the two.
+database. Table 6 compares the two.
 
-.. list-table:: Table 5. Global route at placement with and without the SRAM straps, R24's placement
+.. list-table:: Table 6. Global route at placement with and without the SRAM straps, R24's placement
    :header-rows: 1
    :widths: 52 24 24
 
