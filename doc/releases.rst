@@ -366,6 +366,25 @@ SCAN PASS. The run record "R28 to R31" gives the details.
 3.4 Release commit and fresh clone
 ----------------------------------
 
-Release 2.0 is commit 8d6512e with these notes. ``make signoff`` at every
-level from a fresh clone of it, with an empty build folder and the locked
-limits beside it, was started and had not ended when this was written.
+Release 2.0 is commit 8d6512e, R31 with its flow, diode list, views and
+record. The commits after it change only the README, these notes and the
+run records. A fresh clone of 8d6512e with an empty build folder and the
+locked limits beside it ran ``make signoff`` at eight threads in 125
+minutes of wall time, with the exit status 0. It rebuilt releases 1.0,
+1.1 and 2.0 from the RTL, release 1.0 and its ECO in one sequence and the
+derivative beside it, and printed::
+
+    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks
+    SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
+    own checks: 0 failed, output in build/checks_eco1
+    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks_l2
+    make signoff: 125 min, passed
+
+Every sign-off ran with the release bars. Faults were caught 10 of 10 in
+releases 1.0 and 1.1 and 2 of 2 in release 2.0, and the record passed 21
+of 21, 21 of 21 and 19 of 19. ``make eco1-frozen`` found the committed
+exceptions up to date. The clone's final DEF files of R20, R22 and R31
+equal those of the build folder byte for byte, so the shared tree script's
+new setting left releases 1.0 and 1.1 unchanged.

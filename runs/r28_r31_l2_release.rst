@@ -383,7 +383,17 @@ routed layout has 169 um of Metal5 wire over all six banks. The trial was
 not adopted, so the IR check was not run on it. Opening Metal5 over the
 SRAMs to the global router was not tried.
 
-7 Not checked
+7 Fresh clone
+=============
+
+A fresh clone of commit 8d6512e with an empty build folder and the locked
+limits beside it ran ``make signoff`` in 125 minutes (7,545 s) of wall
+time. Releases 1.0 and 1.1 ran in one sequence and release 2.0 beside
+it, each at eight threads, and all three ended SIGNOFF PASS with the
+release bars, with every own check passing. Its final DEF files of R20,
+R22 and R31 equal those of the build folder byte for byte.
+
+8 Not checked
 =============
 
 The trials of Table 2 ran at four threads and R28, R30 and R31 at eight,

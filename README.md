@@ -205,8 +205,23 @@ the outline goal, `SIGNOFF PASS tsync_l2: 32 passed` on R31 at commit
 among them; the scan shift simulation; the density deck; the seam DRC of
 four copies; the hand-off package (`make l2-handoff`); and the review rows
 DR22 to DR34, each closed by a named run or left with its reason.
-`make signoff` at every level from a fresh clone of commit 8d6512e was
-started and had not ended when this was written.
+`make signoff` at every level from a fresh clone of commit 8d6512e, with
+an empty build folder and the locked limits beside it, passed in 125
+minutes of wall time with the exit status 0, the two sequences side by
+side at eight threads each:
+
+    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks
+    SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
+    own checks: 0 failed, output in build/checks_eco1
+    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks_l2
+    make signoff: 125 min, passed
+
+The clone's final DEF files of R20, R22 and R31 equal those of the build
+folder byte for byte, and `make eco1-frozen` found the committed
+exceptions up to date. Release 2.0 is commit 8d6512e; the commits after
+it change only the documents and run records.
 
 Open for the derivative:
 - Its pin offsets differ from release 1.x's (DR26), so a row holds copies
