@@ -178,7 +178,9 @@ internal-checks:
 .PHONY: test
 test:
 	@passed=0; failed=0; \
-	step() { echo "=== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; fi; }; \
+	step() { echo "=== $$1"; shift; start=$$(date +%s); \
+	    if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; fi; \
+	    echo "--- $$(( $$(date +%s) - start )) s"; }; \
 	step model python3 -m pytest -q model; \
 	step function signoff run signoff/tsync.toml --only lock,design,bench,mutants,coverage --out build/signoff_function; \
 	step internal $(MAKE) --no-print-directory internal-checks; \

@@ -287,7 +287,9 @@ that commit with these notes (section 3.4).
 3.1 Changes from release 1.1
 ----------------------------
 
-.. list-table:: Table 6. Release 2.0 against release 1.1
+Table 3 sets release 2.0 beside release 1.1.
+
+.. list-table:: Table 3. Release 2.0 against release 1.1
    :header-rows: 1
    :widths: 30 35 35
 
@@ -317,9 +319,10 @@ that commit with these notes (section 3.4).
      - ``make l2-clock-eco``: no leaf resized in R31, diodes at two SRAM
        inputs
 
-The register map, ports and modes are those of release 1.1. Software sees
-the second lane only in the acquisition time, which the bench measures at
-13,011 cycles for a 2,048-point correlation against the limit of 15,000.
+The ports and modes are those of release 1.1, and its function is
+release 1.1's with both lanes (choshi-TSYNC Specification, section 15.1).
+The bench measures 13,011 cycles for a 2,048-point correlation against the
+limit of 15,000.
 
 3.2 What is signed off
 ----------------------
