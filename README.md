@@ -273,7 +273,12 @@ and the internal-net checks of the release 1.1 copy, and the same function
 checks and internal-net checks of a fresh copy of the two-lane derivative.
 `.ci/run` installs the Python packages and calls it. The mutants and
 coverage of the two copies are left to their sign-off runs under
-`make signoff`, which run every check of the command.
+`make signoff`, which run every check of the command. `.ci/run` on a
+clean clone of commit b986ec1 with an empty HOME, on an otherwise idle
+machine, passed "12 passed, 0 failed" in 19 minutes 49 seconds (27 minutes
+11 seconds before the move). Of that, the flow through placement took
+394 s, the three internal-net checks 136 s, 238 s and 221 s, and the
+function checks of release 1.0 91 s; `make test` prints each step's time.
 
 | Check | `make test` (CI) | `make signoff` |
 |---|---|---|
