@@ -370,8 +370,8 @@ SCAN PASS. The run record "R28 to R31" gives the details.
 ----------------------------------
 
 Release 2.0 is commit 8d6512e, R31 with its flow, diode list, views and
-record. The commits after it change only the README, these notes and the
-run records. A fresh clone of 8d6512e with an empty build folder and the
+record. The commits after it change only the README, these notes, the
+run records and the step times that ``make test`` prints (b986ec1). A fresh clone of 8d6512e with an empty build folder and the
 locked limits beside it ran ``make signoff`` at eight threads in 125
 minutes of wall time, with the exit status 0. It rebuilt releases 1.0,
 1.1 and 2.0 from the RTL, release 1.0 and its ECO in one sequence and the

@@ -221,7 +221,8 @@ side at eight threads each:
 The clone's final DEF files of R20, R22 and R31 equal those of the build
 folder byte for byte, and `make eco1-frozen` found the committed
 exceptions up to date. Release 2.0 is commit 8d6512e; the commits after
-it change only the documents and run records.
+it change only the documents, the run records and the step times that
+`make test` prints (b986ec1).
 
 Open for the derivative:
 - Its pin offsets differ from release 1.x's (DR26), so a row holds copies
