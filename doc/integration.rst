@@ -689,7 +689,7 @@ is answered 0x03 (Ports and Registers, section 7.2).
 
 Each copy is then started in this order.
 
-#. ID is read and checked against 0x54530100.
+#. ID is read and checked against the ID of the release (Table 17).
 #. TWIDDLE_ADDRESS is written with 1, and the 255 twiddle entries are written
    to TWIDDLE_DATA in order.
 #. SOURCE, TRACK, ACQUIRE and LOOP are written where they differ from the
@@ -752,11 +752,12 @@ byte 0 as it returns to the master.
      - 0xFF
 
 A packet is 15 bytes, and packets are separated by at least one idle cycle.
-One packet thus takes 16 clk_ring cycles (640 ns). Each copy finishes its own
-access within the packet that carries it, so packets to any copies may follow
-one another at that spacing. A returned status of 0x00 means that no copy
-acted, which points to a hop count of 4 or more. Status codes and packet
-formats are given in Ports and Registers, section 3.
+One packet thus takes 16 clk_ring cycles (640 ns). At the rated clock periods
+each copy finishes its own access within the packet that carries it, so
+packets to any copies may follow one another at that spacing. A returned
+status of 0x00 means that no copy acted, which points to a hop count of 4 or
+more. Status codes and packet formats are given in Ports and Registers,
+section 3.
 
 A ring reset of any copy cuts the packets that are passing it at the time,
 including replies from copies west of it on their way to the master. A packet

@@ -68,8 +68,9 @@ A tag is one clk_core cycle with ``tag_in_valid`` high. At most one tag
 arrives per cycle and the bus has no back-pressure. ``tag_in_source`` and
 ``tag_in_time`` are read only in cycles with ``tag_in_valid`` high, and
 ``tag_out_source`` and ``tag_out_time`` are defined only in cycles with
-``tag_out_valid`` high. ``rst_core_n`` and ``rst_ring_n`` are asynchronous and
-active low. ``scan_en`` is 0 in functional operation.
+``tag_out_valid`` high. ``ring_in_data`` is ignored while ``ring_in_valid`` is
+low. ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low.
+``scan_en`` is 0 in functional operation.
 
 
 2 Tag path
@@ -215,7 +216,9 @@ Table 4 gives the status codes and what each means for the registers.
    * - 0x04
      - busy, the crossing was still finishing an earlier access, or no result
        arrived before the status byte
-     - none
+     - none when the crossing was busy. When no result arrived, the access
+       may still be performed once, with its data, when clk_core runs again,
+       so a write is read back before it is sent again.
 
 A result fails to arrive before the status byte only with clk_core stopped or
 far too slow. The data bytes of a read are 0x00 unless the status is 0x01,
@@ -235,7 +238,10 @@ clk_core cycle a few cycles after R0, and that cycle depends on the phase of
 the clocks. In the worst case the result is back at the node by R4, the
 handshake has finished by R7 and the crossing is free by R8 (specification,
 section 9.4). The status byte leaves the node at R9, so a well-formed stream
-of packets with one idle cycle between them does not see 0x04.
+of packets with one idle cycle between them does not see 0x04. After a packet
+that was cut before its end, the next packet may be answered 0x04 if its
+command byte comes within eight clk_ring cycles of the cut packet's request
+point.
 
 A read returns the value of the register in the core cycle of the access.
 
@@ -483,8 +489,11 @@ Table 6 lists the fields.
      - sin[m] in bits 31:16 and cos[m] in bits 15:0
 
 PEAK, LEVEL, MEAN and SUM hold the last result that the tracking controller
-accepted, valid or not. The meaning of index, exponent, level, mean and sum
-is defined in the specification, sections 6.5 to 7.
+accepted, valid or not. With ``result_valid`` in cycle R, an accepted result
+shows in PEAK, LEVEL, MEAN and SUM and STATUS.busy is 0 from cycle R + 1, and
+STATUS.tracking changes in cycle R + 5. COUNTS shows a drop or a skipped
+window from the next cycle. The meaning of index, exponent, level, mean and
+sum is defined in the specification, sections 6.5 to 7.
 
 A write of CONTROL with restart = 1 also sets the enable bit from bit 0 of its
 data, so a restart that keeps the engine running writes 0x00000003. A write of
@@ -553,18 +562,20 @@ accepted and w_acq = 19 is refused.
 ---------------
 
 The generation (STATUS bits 15 to 8) increments by one, wrapping at 256, in
-every cycle with at least one of these events.
+each cycle with a new-generation pulse. A pulse follows one or more of these
+events.
 
 * an accepted write to SOURCE, ACQUIRE, TRACK, OFFSET_HIGH or DRIFT, also one
   that writes the value already held or changes only the masks of SOURCE
 * a write to CONTROL with restart = 1
 * a change of STATUS.tracking made by the tracking controller
 
-Writes to CONTROL without restart, LOOP, OFFSET_LOW, COUNTS and the twiddle
-registers start no generation. A new generation abandons the window in flight,
-aborts a correlation in progress without a result and drops a tracking update
-not yet applied. A result of an older generation that completes later is
-discarded and leaves PEAK, LEVEL, MEAN and SUM unchanged.
+The cycle of the pulse is given in the specification, section 10.6. Writes to
+CONTROL without restart, LOOP, OFFSET_LOW, COUNTS and the twiddle registers
+start no generation. A new generation abandons the window in flight, aborts a
+correlation in progress without a result and drops a tracking update not yet
+applied. A result of an older generation that completes later is discarded and
+leaves PEAK, LEVEL, MEAN and SUM unchanged.
 
 
 6 Windows, results and counters
@@ -595,9 +606,10 @@ window is open is neither counted nor dropped.
 After the core reset is released the binner clears its banks, sets
 STATUS.ready and opens the first window in the same cycle, so that the first
 counted stage-2 cycle is 513. Windows then follow back to back. After a new
-generation the next window opens in a clear bank, from the stage-2 cycle
-after the new-generation pulse when a bank is clear. The exact cycles are
-given in the specification, sections 5.4 to 5.6.
+generation the next window opens in a clear bank, from the stage-2 cycle after
+the new-generation pulse when a bank is clear and the pulse does not fall in
+the cycle in which a window closes. The exact cycles are given in the
+specification, sections 5.4 to 5.6.
 
 A window that closes while CONTROL.enable is 0 or the engine is busy is
 skipped and increments COUNTS.skipped. This includes every window after reset
@@ -687,10 +699,13 @@ other.
      - The ring write takes effect, and the whole tracking update (offset and
        drift) is dropped. A new generation starts.
    * - Ring write to OFFSET_HIGH or DRIFT while a tracking update is still in
-       the controller, between the result and the offset change
-     - The update is dropped and a new generation starts.
-   * - Any other generation event in the cycle of a tracking update
-     - The update is dropped and a new generation starts.
+       the controller
+     - The update is dropped if its result falls in the cycles given in the
+       specification, section 10.6, and a new generation starts.
+   * - Any other generation event while a tracking update is in the
+       controller
+     - The update is dropped and a new generation starts. For a register-file
+       event the cycles are given in the specification, section 10.6.
    * - Matched tag whose binner word has a write pending
      - The read takes the pending value, and both tags are counted.
    * - Tag that matches both the local and the remote source
@@ -729,9 +744,15 @@ other.
      - A new generation starts. The correlation is aborted without a result,
        and the window in flight is abandoned. PEAK, LEVEL, MEAN and SUM keep
        their values.
-   * - Result that completes in the cycle of a generation event
-     - The result is discarded.
-   * - Several generation events in one cycle
+   * - Result that completes near a register-file generation event
+     - The result is discarded in the cycles given in the specification,
+       section 10.6.
+   * - LOOP write near a result
+     - A result with ``result_valid`` in cycle R is judged with valid_shift of
+       cycle R - 1, and its update uses g_off, g_drift and w_trk of cycle
+       R + 1.
+   * - Several generation events whose new-generation pulses fall in one
+       cycle
      - The generation increments once.
    * - CONTROL write with restart = 1
      - The controller returns to acquisition and a new generation starts.
@@ -769,8 +790,10 @@ other.
      - The order is free. The window is either taken or skipped.
    * - COUNTS write in the cycle of a drop or a skipped window
      - Both counters become 0, and that event is not counted.
-   * - Restart in the cycle of a valid acquisition result
-     - The result is discarded and the controller stays in acquisition. The
-       generation increments once.
-   * - Tag in stage 2 in a generation cycle or while no window is open
+   * - Restart near a valid acquisition result, in the cycles in which the
+       specification, section 10.6, discards the result or drops its update
+     - The controller stays in acquisition, and the generation increments
+       once.
+   * - Tag in stage 2 in the cycle of a new-generation pulse or while no
+       window is open
      - Neither counted nor dropped.

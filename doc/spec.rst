@@ -515,21 +515,24 @@ window uses words 0 to 63.
 
 Each matched tag costs one read-modify-write of its word. The read data is
 captured at the SRAM pins, incremented in the next cycle and written back in
-the cycle after. Reads are issued at most every second cycle, and the writes
-fall in the cycles between them. A read of a word whose write is still
-pending takes the pending data instead of the SRAM output, so consecutive
-tags into one word are all counted.
+the cycle after. A read is issued in each cycle in which the FIFO held a tag
+at the start of the cycle, no read was issued in the cycle before, and the
+write of the read three cycles before does not fall. Reads therefore come at
+most every second cycle, with the writes in the cycles between them. A read of
+a word whose write is still pending takes the pending data instead of the SRAM
+output, so consecutive tags into one word are all counted.
 
 The binner sustains one matched tag every two cycles indefinitely. A
-four-entry input FIFO absorbs bursts. A matched tag that finds the FIFO full
-is dropped and counted in the 8-bit saturating drop counter. Every matched tag
-in an open window is either counted or dropped. A burst of B back-to-back
-matched tags into an idle binner drops ``max(0, floor((B - 7) / 2))`` of
-them.
+four-entry input FIFO absorbs bursts. A matched tag is dropped when four tags
+wait and none leaves in its stage-2 cycle, and the drop is counted in the
+8-bit saturating drop counter. Every matched tag in an open window is either
+counted or dropped. A burst of B back-to-back matched tags into an idle binner
+drops ``max(0, floor((B - 7) / 2))`` of them.
 
 Masks that let more sources match raise the matched rate. A tag that matches
-both sources is still one matched tag. The drops at rates above one matched
-tag every two cycles are given in Ports and Registers, section 6.
+both sources is still one matched tag. The read and drop rules above fix the
+drops for any pattern of tags, and Ports and Registers, section 6, gives the
+fraction dropped at a steady rate above one matched tag every two cycles.
 
 5.4 Windows
 -----------
@@ -547,6 +550,11 @@ cycle Y + 1, the first stage-2 cycle that it does not count, and the
 correlation figures of section 6.8 start there. ``window_close`` is pulsed in
 cycle Y + 17 after the 16-cycle drain, and the load words follow from cycle
 Y + 19.
+
+The 512 clear writes start in cycle Y + 18 when the window is not taken, and
+in cycle Y + 17 + n, the cycle before the last of its n load words, when it
+is streamed. A window that waits for that bank counts from the stage-2 cycle
+after the last clear write (Y + 530 or Y + 529 + n).
 
 If the engine is disabled or busy when the window is offered, the bank is
 cleared without streaming. The 8-bit saturating skipped-window counter then
@@ -582,13 +590,15 @@ soon as one is. Tags that are in stage 2 while no window is open are neither
 counted nor dropped.
 
 Let the new-generation pulse be in cycle X. The stage-2 tag of cycle X is not
-counted. If a bank is clear during cycle X, the first counted stage-2 cycle
-of the new window is X + 1, and the window takes the mode, N, k, w and
-generation shown in cycle X. Otherwise the window opens in the cycle after a
-bank finishes its clear. That is X + 513 when both clears start in cycle
-X + 1, which is the case while the closed bank is still draining, waiting for
-the engine or streaming. A bank that is already clearing in cycle X goes on,
-and the window opens when it finishes.
+counted. If a bank is clear during cycle X, the first counted stage-2 cycle of
+the new window is X + 1, and the window takes the mode, N, k, w and generation
+shown in cycle X. Otherwise the window opens in the cycle after a bank
+finishes its clear. That is X + 513 when both clears start in cycle X + 1,
+which is the case while the closed bank is still draining, waiting for the
+engine or streaming. A bank that is already clearing in cycle X goes on, and
+the window opens when it finishes. A pulse in cycle X = Y + 1 abandons the
+window that opens in X, although its bank is clear, so both banks are cleared
+and the next window counts from X + 513.
 
 5.7 Load interface
 ------------------
@@ -1040,9 +1050,10 @@ The controller holds the mode, an 8-bit generation number and a count of
 invalid results. It starts in acquisition with generation 0.
 
 A result is accepted only if its generation equals the current generation. A
-result that arrives in the cycle of a register-file generation event is
-discarded as well. A discarded result changes nothing. An accepted result,
-valid or not, is copied to the PEAK, LEVEL, MEAN and SUM registers.
+result that arrives in the cycle in which a register-file generation event
+acts (section 10.6) is discarded as well. A discarded result changes nothing.
+An accepted result, valid or not, is copied to the PEAK, LEVEL, MEAN and SUM
+registers.
 
 For an accepted result from a window of N points and bin exponent k, the
 signed lag p is the index if the index is below N/2, and the index minus N
@@ -1077,6 +1088,9 @@ because the error has built up over one window of 2^w_trk cycles. The
 status bit ``locked`` is 1 in tracking while the last accepted result was
 valid.
 
+The invalid count returns to 0 on a valid result, on each mode change and on
+a restart. Other generation events and a dropped update leave it unchanged.
+
 The update passes a four-stage pipeline in the controller. With
 ``result_valid`` in cycle R, the offset and drift registers hold the new
 values from cycle R + 5, and ``offset(R + 5) = offset(R + 4) + update +
@@ -1094,8 +1108,9 @@ counted, so the loop acts with one window of delay. The gain shifts
 offset gain shift of 2 and a drift gain shift of 10. With shifts of 1 and 4,
 the values first planned, the drift step overshot on a residual of 31 bins
 right after acquisition, and the reference model lost lock. An update that is
-still in the controller's pipeline when a new generation starts is dropped,
-and so is an update whose last stage meets a register-file generation event.
+still in the controller's pipeline when a new generation starts is dropped.
+The results whose updates a register-file generation event drops are given in
+section 10.6.
 
 
 9 Register ring
@@ -1194,7 +1209,8 @@ Table 18 lists the status codes.
    * - 0x04
      - busy, the crossing was not idle when the packet needed it, or no result
        arrived before the status byte (only with clk_core stopped or far too
-       slow)
+       slow, and the access can then still be performed, Ports and Registers,
+       Table 4)
 
 The register file refuses an unknown address, a read of a write-only
 register, a write of a read-only register and a write that breaks a rule of
@@ -1541,17 +1557,19 @@ one mode. A new generation starts on each of the following events.
   acquisition
 * each mode change of the tracking controller
 
-A register-file event in core cycle C (a configuration write, or the restart
-pulse of a CONTROL write with restart = 1) gives the new-generation pulse in
-cycle C + 1, and a mode change gives it in cycle R + 5 (section 8). The
-generation number (STATUS bits 15 to 8) increments by one in a cycle with
-any number of such events and wraps at 256. A new generation abandons the
-binner's window in flight (section 5.6), aborts a correlation in progress
-without a result, drops a tracking update in flight, and discards any later
-result that carries an older generation. A result measured against an old
-offset, source or bin size is thus not applied to the new configuration.
-Writes to CONTROL without restart, LOOP, OFFSET_LOW, COUNTS and the twiddle
-registers start no generation.
+A register-file event (a configuration write, or the restart pulse of a
+CONTROL write with restart = 1) acts in the cycle after the core cycle C of
+its access. A result in cycle C + 1 or later is discarded, the update of a
+result in cycles C - 3 to C is dropped, and the new-generation pulse comes in
+cycle C + 2. A mode change gives the pulse in cycle R + 5 (section 8). The
+generation number (STATUS bits 15 to 8) increments by one in a cycle with a
+new-generation pulse, whatever the number of events behind it, and wraps at
+256. A new generation abandons the binner's window in flight (section 5.6),
+aborts a correlation in progress without a result, drops a tracking update in
+flight, and discards any later result that carries an older generation. A
+result measured against an old offset, source or bin size is thus not applied
+to the new configuration. Writes to CONTROL without restart, LOOP, OFFSET_LOW,
+COUNTS and the twiddle registers start no generation.
 
 
 11 Memories
