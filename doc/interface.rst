@@ -450,7 +450,7 @@ Table 6 lists the fields.
    * - PEAK
      - 12
      - valid
-     - peak validity
+     - validity of the result (specification, section 7)
    * - PEAK
      - 23:16
      - exponent

@@ -792,7 +792,11 @@ than any other product, and because one scaling serves the whole block it
 would push the products that carry the correlation peak into the rounding.
 Writing 0 at position 0 removes the mean from the correlation. The mean level
 is reported separately, and u is taken from the magnitudes outside position 0
-so that the remaining products use the full 16-bit range.
+so that the remaining products use the full 16-bit range. When one histogram
+is empty, the half of the spectrum that would carry it holds only the rounding
+residue of the other half's twiddle products, and u raises that residue to the
+size of a real correlation. The mean level is then 0, which section 7 uses to
+rule the result invalid.
 
 The pass handles one pair per cycle (two reads and two writes), at one lane
 and at two. With two lanes the lanes take alternate cycles. The terms k = 0
@@ -1002,9 +1006,17 @@ largest real part (signed) and its natural-order index, with the lowest index
 winning a tie. It also forms ``sum_abs``, the sum of the magnitudes of the
 real parts over all N positions, as a 27-bit unsigned value.
 
-The peak is valid when ``peak > 0`` and ``peak N > sum_abs << valid_shift``,
-both in exact integers. A valid peak thus exceeds 2^valid_shift times the mean
-magnitude of the correlation, which is eight times at the reset value of 3.
+A result is valid when ``peak > 0``, ``peak N > sum_abs << valid_shift``, both
+in exact integers, and the mean level of section 6.5 is not 0. A valid peak
+thus exceeds 2^valid_shift times the mean magnitude of the correlation, which
+is eight times at the reset value of 3. The mean level is 0 when either
+histogram is empty, and also when one total is so small against the other
+that its scaled value at position 0 rounds to 0 in the forward passes (one
+local tag against ten remote tags in every bin of a 2,048-point window, for
+example).
+The correlation of such a window carries no usable peak, so no window with an
+empty histogram moves the offset or the drift or changes the mode, and in
+tracking each such result counts towards the loss count.
 
 Table 14 lists the result that the engine passes to the tracking controller
 with a one-cycle ``result_valid`` pulse.
@@ -1033,7 +1045,8 @@ with a one-cycle ``result_valid`` pulse.
      - mean level of section 6.5
    * - peak_valid
      - 1
-     - validity of the peak
+     - the first two conditions of validity, which the tracking controller
+       completes with the mean level
    * - small, k, generation
      - 1, 5, 8
      - those of the window
@@ -1079,8 +1092,9 @@ Q48.16. Table 15 gives the action.
        invalid count = 0
    * - tracking
      - invalid
-     - invalid count + 1, and at the loss count mode becomes acquisition with
-       a new generation and the count returns to 0
+     - invalid count + 1, and when the count reaches or passes the loss count
+       mode becomes acquisition with a new generation and the count returns
+       to 0
 
 The shift ``>>>`` is arithmetic and rounds toward minus infinity. ``sat32``
 limits the drift to the 32-bit signed range. The drift shift adds ``w_trk``

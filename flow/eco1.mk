@@ -6,7 +6,9 @@
 # goal.
 
 ECO1_SRC   ?= build/eco1/src
-ECO1_PATCH  = eco/source_masks.patch
+# release 1.1: the source masks, then the result validity on an empty
+# histogram, STATUS.locked and the loss-count comparison
+ECO1_PATCH  = eco/source_masks.patch eco/validity_and_lock.patch
 
 # ------------------------------------------------------------------
 # Patched sources
@@ -21,7 +23,7 @@ eco1-source:
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)
 	@cp -r rtl tb model tests design.json $(ECO1_SRC)/
-	@patch -s -p1 -d $(ECO1_SRC) < $(ECO1_PATCH)
+	@for p in $(ECO1_PATCH); do patch -s -p1 -d $(ECO1_SRC) < $$p || exit 1; done
 	@python3 $(ECO1_SRC)/tests/cases/generate.py --case masks > /dev/null
 	@sed -i -e 's#"\(rtl\|tb\|model\|tests\)/#"$(ECO1_SRC)/\1/#g' \
 	        -e 's#+cases=#+cases=$(ECO1_SRC)/#g' $(ECO1_SRC)/design.json

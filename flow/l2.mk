@@ -25,7 +25,7 @@ l2-source:
 	@rm -rf $(L2_SRC)
 	@mkdir -p $(L2_SRC)
 	@cp -r rtl tb model tests design.json $(L2_SRC)/
-	@patch -s -p1 -d $(L2_SRC) < $(ECO1_PATCH)
+	@for p in $(ECO1_PATCH); do patch -s -p1 -d $(L2_SRC) < $$p || exit 1; done
 	@patch -s -p1 -d $(L2_SRC) < $(L2_PATCH)
 	@python3 $(L2_SRC)/tests/cases/generate.py --lanes 2 > /dev/null
 	@python3 flow/l2_design.py $(L2_SRC)
