@@ -412,8 +412,18 @@ ir-sources:
 	    echo "PASS  $(IR_SOURCES) written afresh; commit it with its generator"; \
 	fi
 
+# The scan simulation of the final database, with the tree, hold and
+# repair buffers, and the four-state run of the release's own sources
+.PHONY: final-scan-sim release-xcheck
+final-scan-sim:
+	@$(if $(SCAN_STITCH_REPORT),SCAN_STITCH_REPORT=$(SCAN_STITCH_REPORT)) tests/scan/scan_sim.sh $(FINAL_DB) $(CHECK_DIR)/scan_sim
+
+release-xcheck:
+	@tests/xcheck/xcheck.sh $(CHECK_DIR)/xcheck
+
 # One line for each check. Its full output is kept in CHECK_DIR.
-OWN_CHECKS ?= clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources
+OWN_CHECKS ?= clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources \
+              final-scan-sim release-xcheck
 
 own-checks:
 	@mkdir -p $(CHECK_DIR); failed=0; \
@@ -422,7 +432,7 @@ own-checks:
 	        printf '%-6s %-16s\n' PASS $$check; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        printf '%-6s %-16s %s\n' FAIL $$check "$$(grep -m1 -E '^FAIL|Error|cannot run' $(CHECK_DIR)/$$check.txt)"; \
+	        printf '%-6s %-16s %s\n' FAIL $$check "$$(grep -m1 -E '^FAIL|FAIL:|Error|cannot run' $(CHECK_DIR)/$$check.txt)"; \
 	    fi; \
 	done; \
 	echo "own checks: $$failed failed, output in $(CHECK_DIR)"; \

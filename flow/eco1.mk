@@ -156,8 +156,12 @@ eco1-signoff: eco1-views eco1-frozen
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
 
+# The four-state run reads the patched copy. Its file list is taken when
+# the recipe runs, after the copy is made.
 eco1-own-checks:
+	@test -f $(ECO1_SRC)/design.json || $(MAKE) --no-print-directory eco1-source
 	@$(MAKE) --no-print-directory own-checks BUILD_DIR=$(ECO1_DIR) CHECK_DIR=$(ECO1_CHECK_DIR) \
+	    RTL_FILES="$$(ls $(ECO1_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
 	    IR_DB=$(ECO1_BASE_DIR)/3_pdn.odb OWN_CHECKS="$(OWN_CHECKS) eco1-internal-checks"
 
 eco1-scan-sim:

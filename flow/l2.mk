@@ -145,9 +145,13 @@ l2-signoff: l2-clock-views
 	$(MAKE) --no-print-directory l2-own-checks || status=1; \
 	exit $$status
 
+# The chains of the clock ECO's database are those that the placement
+# stage stitched in L2_DIR, so its stitching report is compared.
 l2-own-checks:
+	@test -d $(L2_SRC)/rtl || $(MAKE) --no-print-directory l2-source
 	@$(MAKE) --no-print-directory own-checks BUILD_DIR=$(L2_CLOCK_DIR) $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
-	    IR_DB=$(L2_DIR)/3_pdn.odb IR_SOURCES=$(L2_IR_SOURCES) OWN_CHECKS="$(L2_OWN_CHECKS)"
+	    IR_DB=$(L2_DIR)/3_pdn.odb IR_SOURCES=$(L2_IR_SOURCES) SCAN_STITCH_REPORT=$(L2_DIR)/4_place_scan.rpt \
+	    OWN_CHECKS="$(L2_OWN_CHECKS)"
 
 # The hand-off package of release 2.0, from the clock ECO's database
 .PHONY: l2-handoff

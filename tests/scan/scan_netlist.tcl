@@ -192,7 +192,16 @@ if {$chained_flops != $scan_total} {
 
 # The placement stage writes its own record of the chains beside the
 # database. Where it is present, the traced lengths must agree with it.
-set stitch_report [file join [file dirname $database] 4_place_scan.rpt]
+# SCAN_STITCH_REPORT names it for a database built in another folder,
+# and must then exist.
+if {[info exists ::env(SCAN_STITCH_REPORT)]} {
+    set stitch_report $::env(SCAN_STITCH_REPORT)
+    if {![file exists $stitch_report]} {
+        lappend problems "no stitching report $stitch_report"
+    }
+} else {
+    set stitch_report [file join [file dirname $database] 4_place_scan.rpt]
+}
 if {[file exists $stitch_report]} {
     set stream [open $stitch_report]
     set rows 0
@@ -227,6 +236,29 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
     if {!$outputs} { lappend physical $master }
 }
 write_verilog -remove_cells $physical [file join $work tsync_netlist.v]
+
+set written 0
+set left_out 0
+set delays 0
+set repeaters 0
+set clock_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $physical} {
+        incr left_out
+        continue
+    }
+    incr written
+    if {[string match sg13g2_dlygate* $master]} {
+        incr delays
+    } elseif {[repeater $inst]} {
+        incr repeaters
+    }
+    set net [output_net $inst]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { incr clock_cells }
+}
+puts "netlist: $written cells, $repeaters buffers and inverters, $delays delay cells, $clock_cells driving clock nets;\
+    $left_out fill, decap and antenna cells left out"
 
 if {[llength $problems]} {
     foreach problem $problems { puts "SCAN TRACE FAIL: $problem" }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# scan_sim.sh    scan chain simulation of a placed database
+# scan_sim.sh    scan chain simulation of a layout database
 # ------------------------------------------------------------------
 
 set -uo pipefail
@@ -30,7 +30,7 @@ echo "scan-sim: tracing the chains of $database"
 SCAN_DB=$database SCAN_SIM_DIR=$work \
     timeout 600 openroad -no_init -no_splash -exit tests/scan/scan_netlist.tcl > "$work/netlist.log" 2>&1
 status=$?
-grep "^chain \|^SCAN TRACE FAIL\|lengths" "$work/netlist.log"
+grep "^chain \|^SCAN TRACE FAIL\|lengths\|^netlist:" "$work/netlist.log"
 [ $status -eq 0 ] || fail "chain trace ended with exit $status, see $work/netlist.log"
 grep -q "^traced " "$work/netlist.log" || fail "chain trace did not finish, see $work/netlist.log"
 

@@ -224,6 +224,10 @@ module tsync_xcheck_tb;
     `WATCH("u_regs.armed",                     u_regs.armed);
     `WATCH("local_source",                     local_source);
     `WATCH("remote_source",                    remote_source);
+`ifdef XCHECK_SOURCE_MASKS
+    `WATCH("local_mask",                       local_mask);
+    `WATCH("remote_mask",                      remote_mask);
+`endif
     `WATCH("k_acq",                            k_acq);
     `WATCH("w_acq",                            w_acq);
     `WATCH("k_trk",                            k_trk);

@@ -18,6 +18,7 @@ fail() {
 for tool in iverilog vvp yosys; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
+[ -n "${RTL_FILES:-}" ] || fail "RTL_FILES names no source"
 for file in $RTL_FILES; do
     [ -f "$file" ] || fail "no source $file"
 done
@@ -52,6 +53,7 @@ yosys)
         opt_clean
         write_verilog -noattr $work/tsync_elaborated.v" \
         || fail "Yosys elaboration failed, see $work/elaborate.log"
+    echo "xcheck: $(wc -w <<< "$RTL_FILES") sources elaborated at LANES = $LANES"
     design="$work/tsync_elaborated.v"
     defines="-DXCHECK_ELABORATED"
     ;;
@@ -59,6 +61,11 @@ yosys)
     fail "XCHECK_FROM is $from, not rtl or yosys"
     ;;
 esac
+
+# The source masks of release 1.1 are watched where the sources have them.
+if grep -qw local_mask $RTL_FILES; then
+    defines="$defines -DXCHECK_SOURCE_MASKS"
+fi
 
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -71,7 +78,7 @@ done
 # Build and run
 # ------------------------------------------------------------------
 
-echo "xcheck: Icarus on the $from sources"
+echo "xcheck: Icarus on the $from sources${defines:+, $defines}"
 iverilog -g2012 -DFUNCTIONAL $defines -s tsync_xcheck_tb \
     -o "$work/xcheck.vvp" $design $models tests/xcheck/tsync_xcheck_tb.sv > "$work/compile.log" 2>&1
 status=$?
