@@ -399,18 +399,28 @@ density:
 	    || { echo "density: no table in $(CHECK_DIR)/density/density.out"; exit 1; }
 	@cat $(CHECK_DIR)/density/table.txt
 
-# The feed points are committed. This writes them afresh and replaces
-# the committed file only where they changed.
+# The committed feed points must equal those written afresh from the
+# grid database, and the check prints any difference.
+# ir-sources-write replaces the committed file.
+ir-sources: IR_WRITTEN = $(CHECK_DIR)/$(notdir $(IR_SOURCES))
 ir-sources:
 	@mkdir -p $(CHECK_DIR); status=0; \
-	$(call check_session,ir_sources,CHECK_DB=$(IR_DB) IR_SOURCES=$(CHECK_DIR)/ir_sources.toml $(CHECK_RUN) flow/checks/ir_sources.tcl) \
+	$(call check_session,ir_sources,CHECK_DB=$(IR_DB) IR_SOURCES=$(IR_WRITTEN) $(CHECK_RUN) flow/checks/ir_sources.tcl) \
 	test $$status -eq 0 || exit 1; \
-	if cmp -s $(CHECK_DIR)/ir_sources.toml $(IR_SOURCES); then \
-	    echo "PASS  $(IR_SOURCES) is up to date"; \
+	if diff $(IR_SOURCES) $(IR_WRITTEN) > $(CHECK_DIR)/ir_sources.diff 2>&1; then \
+	    echo "PASS  $(IR_SOURCES) equals the feed points of $(IR_DB)"; \
 	else \
-	    cp $(CHECK_DIR)/ir_sources.toml $(IR_SOURCES); \
-	    echo "PASS  $(IR_SOURCES) written afresh; commit it with its generator"; \
+	    cat $(CHECK_DIR)/ir_sources.diff; \
+	    echo "FAIL  $(IR_SOURCES) differs from the feed points of $(IR_DB) (< committed, > written)"; \
+	    exit 1; \
 	fi
+
+.PHONY: ir-sources-write
+ir-sources-write: pdn
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(IR_DB) IR_SOURCES=$(IR_SOURCES) $(CHECK_RUN) flow/checks/ir_sources.tcl > $(CHECK_DIR)/ir_sources_write.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/ir_sources_write.log; exit 1; }
+	@grep -v '^\[INFO' $(CHECK_DIR)/ir_sources_write.log
 
 # The scan simulation of the final database, with the tree, hold and
 # repair buffers, and the four-state run of the release's own sources

@@ -153,6 +153,12 @@ l2-own-checks:
 	    IR_DB=$(L2_DIR)/3_pdn.odb IR_SOURCES=$(L2_IR_SOURCES) SCAN_STITCH_REPORT=$(L2_DIR)/4_place_scan.rpt \
 	    OWN_CHECKS="$(L2_OWN_CHECKS)"
 
+# The derivative's feed points, written afresh from its grid database
+.PHONY: l2-ir-sources-write
+l2-ir-sources-write: l2-pdn
+	@$(MAKE) --no-print-directory -o pdn ir-sources-write BUILD_DIR=$(L2_DIR) $(L2_VARS) CHECK_DIR=$(L2_CHECK_DIR) \
+	    IR_SOURCES=$(L2_IR_SOURCES)
+
 # The hand-off package of release 2.0, from the clock ECO's database
 .PHONY: l2-handoff
 l2-handoff: l2-clock-views
