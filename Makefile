@@ -17,6 +17,7 @@ export TMPDIR    := /tmp
 
 YOSYS    = yosys -c
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+OPENROAD_PYTHON = openroad -python -no_init -no_splash -exit
 
 # ------------------------------------------------------------------
 # Stage runner
@@ -99,8 +100,13 @@ VIEWS_DIR ?= $(BUILD_DIR)/views
 .PHONY: views lef netlist spef sdc liberty
 views: lef netlist spef sdc liberty
 
+# The pins' antenna areas are added to the abstract and read back. A LEF
+# that fails is removed, so that no abstract without them is handed off.
 lef: final
 	$(OPENROAD) flow/abstract.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -n 20 $(BUILD_DIR)/views_lef.log; exit 1; }
+	$(OPENROAD_PYTHON) flow/abstract_antenna.py $(BUILD_DIR)/6_final.odb $(MODEL_LEF) >> $(BUILD_DIR)/views_lef.log 2>&1 \
+	    || { rm -f $(MODEL_LEF); tail -n 20 $(BUILD_DIR)/views_lef.log; exit 1; }
+	@grep -E '^(PASS|FAIL) ' $(BUILD_DIR)/views_lef.log
 
 netlist: final
 	@mkdir -p $(VIEWS_DIR)
