@@ -219,7 +219,7 @@ if {[file exists $stitch_report]} {
     }
     puts "chain lengths compared with $stitch_report"
 } else {
-    puts "no stitching report beside the database, lengths taken from the trace alone"
+    puts "no stitching report $stitch_report, lengths taken from the trace alone"
 }
 
 # ------------------------------------------------------------------
