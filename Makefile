@@ -17,6 +17,7 @@ export TMPDIR    := /tmp
 
 YOSYS    = yosys -c
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+OPENROAD_PYTHON = openroad -python -no_init -no_splash -exit
 
 # ------------------------------------------------------------------
 # Stage runner
@@ -99,8 +100,13 @@ VIEWS_DIR ?= $(BUILD_DIR)/views
 .PHONY: views lef netlist spef sdc liberty
 views: lef netlist spef sdc liberty
 
+# The pins' antenna areas are added to the abstract and read back. A LEF
+# that fails is removed, so that no abstract without them is handed off.
 lef: final
 	$(OPENROAD) flow/abstract.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -n 20 $(BUILD_DIR)/views_lef.log; exit 1; }
+	$(OPENROAD_PYTHON) flow/abstract_antenna.py $(BUILD_DIR)/6_final.odb $(MODEL_LEF) >> $(BUILD_DIR)/views_lef.log 2>&1 \
+	    || { rm -f $(MODEL_LEF); tail -n 20 $(BUILD_DIR)/views_lef.log; exit 1; }
+	@grep -E '^(PASS|FAIL) ' $(BUILD_DIR)/views_lef.log
 
 netlist: final
 	@mkdir -p $(VIEWS_DIR)
@@ -399,21 +405,41 @@ density:
 	    || { echo "density: no table in $(CHECK_DIR)/density/density.out"; exit 1; }
 	@cat $(CHECK_DIR)/density/table.txt
 
-# The feed points are committed. This writes them afresh and replaces
-# the committed file only where they changed.
+# The committed feed points must equal those written afresh from the
+# grid database, and the check prints any difference.
+# ir-sources-write replaces the committed file.
+ir-sources: IR_WRITTEN = $(CHECK_DIR)/$(notdir $(IR_SOURCES))
 ir-sources:
 	@mkdir -p $(CHECK_DIR); status=0; \
-	$(call check_session,ir_sources,CHECK_DB=$(IR_DB) IR_SOURCES=$(CHECK_DIR)/ir_sources.toml $(CHECK_RUN) flow/checks/ir_sources.tcl) \
+	$(call check_session,ir_sources,CHECK_DB=$(IR_DB) IR_SOURCES=$(IR_WRITTEN) $(CHECK_RUN) flow/checks/ir_sources.tcl) \
 	test $$status -eq 0 || exit 1; \
-	if cmp -s $(CHECK_DIR)/ir_sources.toml $(IR_SOURCES); then \
-	    echo "PASS  $(IR_SOURCES) is up to date"; \
+	if diff $(IR_SOURCES) $(IR_WRITTEN) > $(CHECK_DIR)/ir_sources.diff 2>&1; then \
+	    echo "PASS  $(IR_SOURCES) equals the feed points of $(IR_DB)"; \
 	else \
-	    cp $(CHECK_DIR)/ir_sources.toml $(IR_SOURCES); \
-	    echo "PASS  $(IR_SOURCES) written afresh; commit it with its generator"; \
+	    cat $(CHECK_DIR)/ir_sources.diff; \
+	    echo "FAIL  $(IR_SOURCES) differs from the feed points of $(IR_DB) (< committed, > written)"; \
+	    exit 1; \
 	fi
 
+.PHONY: ir-sources-write
+ir-sources-write: pdn
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(IR_DB) IR_SOURCES=$(IR_SOURCES) $(CHECK_RUN) flow/checks/ir_sources.tcl > $(CHECK_DIR)/ir_sources_write.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/ir_sources_write.log; exit 1; }
+	@grep -v '^\[INFO' $(CHECK_DIR)/ir_sources_write.log
+
+# The scan simulation of the final database, with the tree, hold and
+# repair buffers, and the four-state run of the release's own sources
+.PHONY: final-scan-sim release-xcheck
+final-scan-sim:
+	@$(if $(SCAN_STITCH_REPORT),SCAN_STITCH_REPORT=$(SCAN_STITCH_REPORT)) tests/scan/scan_sim.sh $(FINAL_DB) $(CHECK_DIR)/scan_sim
+
+release-xcheck:
+	@tests/xcheck/xcheck.sh $(CHECK_DIR)/xcheck
+
 # One line for each check. Its full output is kept in CHECK_DIR.
-OWN_CHECKS ?= clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources
+OWN_CHECKS ?= clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources \
+              final-scan-sim release-xcheck
 
 own-checks:
 	@mkdir -p $(CHECK_DIR); failed=0; \
@@ -422,7 +448,7 @@ own-checks:
 	        printf '%-6s %-16s\n' PASS $$check; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        printf '%-6s %-16s %s\n' FAIL $$check "$$(grep -m1 -E '^FAIL|Error|cannot run' $(CHECK_DIR)/$$check.txt)"; \
+	        printf '%-6s %-16s %s\n' FAIL $$check "$$(grep -m1 -E '^FAIL|FAIL:|Error|cannot run' $(CHECK_DIR)/$$check.txt)"; \
 	    fi; \
 	done; \
 	echo "own checks: $$failed failed, output in $(CHECK_DIR)"; \
