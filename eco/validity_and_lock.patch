@@ -1,17 +1,16 @@
-diff -ruN -x '*.hex' -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/tsync_track.sv b/rtl/tsync_track.sv
+diff -ruN a/rtl/tsync_track.sv b/rtl/tsync_track.sv
 --- a/rtl/tsync_track.sv	2026-12-27 22:12:13.191007134 +0000
-+++ b/rtl/tsync_track.sv	2026-12-27 22:12:18.196311045 +0000
-@@ -43,6 +43,9 @@
++++ b/rtl/tsync_track.sv	2026-12-27 23:29:25.695951212 +0000
+@@ -43,6 +43,8 @@
  
    logic                         register_event;
    logic                         accept;
 +  logic                         result_judged;
 +  logic                         tracking_next;
-+  logic                         peak_valid_next;
    logic                         update;
    logic                         enter_tracking;
    logic                         lose_lock;
-@@ -90,6 +93,10 @@
+@@ -90,6 +92,10 @@
    assign register_event = restart | config_change;
    assign accept         = result_valid && (result_generation == generation) && !register_event;
  
@@ -22,7 +21,7 @@ diff -ruN -x '*.hex' -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/tsync_trac
    // Signed bin offset, p = index or index - N
    assign signed_index = result_small ? 12'(signed'(result_index[7:0])) : 12'(signed'(result_index[10:0]));
  
-@@ -108,7 +115,7 @@
+@@ -108,7 +114,7 @@
        status_generation <= '0;
      end else if (accept && !generation_change) begin
        status_index      <= result_index;
@@ -31,7 +30,7 @@ diff -ruN -x '*.hex' -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/tsync_trac
        status_exponent   <= result_exponent;
        status_level      <= result_level;
        status_sum        <= result_sum;
-@@ -146,7 +153,7 @@
+@@ -146,7 +152,7 @@
    // ----------------------------------------------------------------
  
    always_ff @(posedge clk) begin
@@ -40,7 +39,7 @@ diff -ruN -x '*.hex' -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/tsync_trac
      capture_error      <= signed_index;
      capture_k          <= result_k;
    end
-@@ -211,9 +218,24 @@
+@@ -211,7 +217,7 @@
    assign update            = apply_valid && !register_event;
    assign invalid_next      = invalid_count + 4'd1;
    assign enter_tracking    = update && !tracking && apply_peak_valid;
@@ -48,42 +47,26 @@ diff -ruN -x '*.hex' -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/tsync_trac
 +  assign lose_lock         = update && tracking && !apply_peak_valid && (invalid_next >= loss_count);
    assign generation_change = register_event || enter_tracking || lose_lock;
  
-+  // locked follows the last accepted result: it is the next tracking bit and
-+  // the next PEAK valid bit, whether or not the result's update is applied.
-+  always_comb begin
-+    if (restart) begin
-+      tracking_next = 1'b0;
-+    end else if (update && apply_peak_valid) begin
-+      tracking_next = 1'b1;
-+    end else if (lose_lock) begin
-+      tracking_next = 1'b0;
-+    end else begin
-+      tracking_next = tracking;
-+    end
-+    peak_valid_next = (accept && !generation_change) ? result_judged : status_peak_valid;
-+  end
-+
    always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       tracking       <= 1'b0;
-@@ -226,22 +248,13 @@
+@@ -220,7 +226,6 @@
+       generation     <= '0;
+       new_generation <= 1'b0;
+       invalid_count  <= '0;
+-      locked         <= 1'b0;
+     end else begin
+       new_generation <= generation_change;
        if (generation_change) begin
-         generation <= generation + 8'd1;
-       end
-+      tracking <= tracking_next;
-+      locked   <= tracking_next && peak_valid_next;
- 
--      if (restart) begin
--        tracking      <= 1'b0;
--        invalid_count <= '0;
+@@ -230,20 +235,30 @@
+       if (restart) begin
+         tracking      <= 1'b0;
+         invalid_count <= '0;
 -        locked        <= 1'b0;
--      end else if (update && apply_peak_valid) begin
--        tracking      <= 1'b1;
--        invalid_count <= '0;
+       end else if (update && apply_peak_valid) begin
+         tracking      <= 1'b1;
+         invalid_count <= '0;
 -        locked        <= 1'b1;
--      end else if (lose_lock) begin
--        tracking      <= 1'b0;
-+      if (restart || (update && apply_peak_valid) || lose_lock) begin
+       end else if (lose_lock) begin
+         tracking      <= 1'b0;
          invalid_count <= '0;
 -        locked        <= 1'b0;
        end else if (update && tracking) begin
@@ -92,6 +75,22 @@ diff -ruN -x '*.hex' -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/tsync_trac
        end
      end
    end
+ 
++  // locked is the next tracking bit and the next PEAK valid bit, so an
++  // accepted invalid result clears it also when its update is dropped
++  assign tracking_next = !restart && ((update && apply_peak_valid) || (tracking && !lose_lock));
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      locked <= 1'b0;
++    end else if (accept && !generation_change) begin
++      locked <= tracking_next && result_judged;
++    end else if (restart || (update && apply_peak_valid) || lose_lock) begin
++      locked <= tracking_next && status_peak_valid;
++    end
++  end
++
+ endmodule
 --- a/model/tsync_model.py	2026-12-27 22:12:13.211348043 +0000
 +++ b/model/tsync_model.py	2026-12-27 22:12:24.660371770 +0000
 @@ -333,6 +333,8 @@
