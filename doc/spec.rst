@@ -1045,8 +1045,7 @@ with a one-cycle ``result_valid`` pulse.
      - mean level of section 6.5
    * - peak_valid
      - 1
-     - the first two conditions of validity, which the tracking controller
-       completes with the mean level
+     - validity of the result
    * - small, k, generation
      - 1, 5, 8
      - those of the window

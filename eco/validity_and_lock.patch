@@ -1,45 +1,48 @@
+diff -ruN a/rtl/tsync_fft.sv b/rtl/tsync_fft.sv
+--- a/rtl/tsync_fft.sv	2026-12-27 22:12:13.190087692 +0000
++++ b/rtl/tsync_fft.sv	2026-12-27 23:53:43.134551283 +0000
+@@ -291,6 +291,7 @@
+     .start             (peak_start),
+     .small_window      (result_small),
+     .valid_shift       (valid_shift),
++    .mean              (result_mean),
+     .sample_valid      (peak_sample),
+     .sample_position_a (write_position_a),
+     .sample_position_b (write_position_b),
+diff -ruN a/rtl/tsync_peak.sv b/rtl/tsync_peak.sv
+--- a/rtl/tsync_peak.sv	2026-12-27 22:12:13.190491750 +0000
++++ b/rtl/tsync_peak.sv	2026-12-27 23:53:39.865617580 +0000
+@@ -12,6 +12,7 @@
+   input  logic                   start,
+   input  logic                   small_window,
+   input  logic [2:0]             valid_shift,
++  input  logic [31:0]            mean,
+ 
+   input  logic [LANES-1:0]       sample_valid,
+   input  logic [LANES-1:0][10:0] sample_position_a,
+@@ -168,7 +169,9 @@
+ 
+   assign scaled_peak = small_window ? (34'(best_value) << 8) : (34'(best_value) << 11);
+   assign scaled_sum  = 34'(best_sum) << valid_shift;
+-  assign next_valid  = !best_value[15] && best_value != 16'd0 && scaled_peak > scaled_sum;
++  // With one histogram empty, MEAN is 0 and the correlation holds only
++  // twiddle residue scaled up by the separation pass, so it is never valid.
++  assign next_valid  = !best_value[15] && best_value != 16'd0 && scaled_peak > scaled_sum && mean != '0;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 diff -ruN a/rtl/tsync_track.sv b/rtl/tsync_track.sv
 --- a/rtl/tsync_track.sv	2026-12-27 22:12:13.191007134 +0000
-+++ b/rtl/tsync_track.sv	2026-12-27 23:29:25.695951212 +0000
-@@ -43,6 +43,8 @@
++++ b/rtl/tsync_track.sv	2026-12-27 23:53:39.865239996 +0000
+@@ -43,6 +43,7 @@
  
    logic                         register_event;
    logic                         accept;
-+  logic                         result_judged;
 +  logic                         tracking_next;
    logic                         update;
    logic                         enter_tracking;
    logic                         lose_lock;
-@@ -90,6 +92,10 @@
-   assign register_event = restart | config_change;
-   assign accept         = result_valid && (result_generation == generation) && !register_event;
- 
-+  // A result is valid only with both histograms non-empty: MEAN, the product
-+  // of the two totals at position 0, is 0 exactly when either total is 0.
-+  assign result_judged  = result_peak_valid && (result_mean != '0);
-+
-   // Signed bin offset, p = index or index - N
-   assign signed_index = result_small ? 12'(signed'(result_index[7:0])) : 12'(signed'(result_index[10:0]));
- 
-@@ -108,7 +114,7 @@
-       status_generation <= '0;
-     end else if (accept && !generation_change) begin
-       status_index      <= result_index;
--      status_peak_valid <= result_peak_valid;
-+      status_peak_valid <= result_judged;
-       status_exponent   <= result_exponent;
-       status_level      <= result_level;
-       status_sum        <= result_sum;
-@@ -146,7 +152,7 @@
-   // ----------------------------------------------------------------
- 
-   always_ff @(posedge clk) begin
--    capture_peak_valid <= result_peak_valid;
-+    capture_peak_valid <= result_judged;
-     capture_error      <= signed_index;
-     capture_k          <= result_k;
-   end
-@@ -211,7 +217,7 @@
+@@ -211,7 +212,7 @@
    assign update            = apply_valid && !register_event;
    assign invalid_next      = invalid_count + 4'd1;
    assign enter_tracking    = update && !tracking && apply_peak_valid;
@@ -48,7 +51,7 @@ diff -ruN a/rtl/tsync_track.sv b/rtl/tsync_track.sv
    assign generation_change = register_event || enter_tracking || lose_lock;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -220,7 +226,6 @@
+@@ -220,7 +221,6 @@
        generation     <= '0;
        new_generation <= 1'b0;
        invalid_count  <= '0;
@@ -56,7 +59,7 @@ diff -ruN a/rtl/tsync_track.sv b/rtl/tsync_track.sv
      end else begin
        new_generation <= generation_change;
        if (generation_change) begin
-@@ -230,20 +235,30 @@
+@@ -230,20 +230,30 @@
        if (restart) begin
          tracking      <= 1'b0;
          invalid_count <= '0;
@@ -84,7 +87,7 @@ diff -ruN a/rtl/tsync_track.sv b/rtl/tsync_track.sv
 +    if (!rst_n) begin
 +      locked <= 1'b0;
 +    end else if (accept && !generation_change) begin
-+      locked <= tracking_next && result_judged;
++      locked <= tracking_next && result_peak_valid;
 +    end else if (restart || (update && apply_peak_valid) || lose_lock) begin
 +      locked <= tracking_next && status_peak_valid;
 +    end

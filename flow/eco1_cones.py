@@ -520,6 +520,68 @@ def main():
             wrong = trial_wrong
             points.append((net, old_net, inverted))
 
+    # A change that adds no register has no held value to match. The new
+    # nets in the fan-in of the sinks still wrong are then tried, each
+    # against the net of the old fan-in whose value differs on the fewest
+    # patterns (or on the most, inverted). The point that rights the most
+    # sinks goes first: in topological order, a lowered loss count took
+    # ten points of one sink each ahead of the one that righted 93.
+    def fanin(netlist, nets):
+        seen = set()
+        queue = list(nets)
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = netlist.driver.get(net)
+            if not source or not source[0] or library[netlist.cells[source[0]]].sequential:
+                continue
+            for pin, way in library[netlist.cells[source[0]]].direction.items():
+                if way == "input" and (source[0], pin) in netlist.pins:
+                    queue.append(netlist.pins[(source[0], pin)])
+        return seen
+
+    if wrong:
+        wrong_sinks = [(net, old_net) for cell, pin, net, old_net in sinks if (cell, pin) in wrong]
+        new_cone = fanin(new, [net for net, _ in wrong_sinks])
+        old_cone = sorted(net for net in fanin(old, [old_net for _, old_net in wrong_sinks])
+                          if net not in overrides and old.driver.get(net, ("", ""))[0]
+                          and not library[old.cells[old.driver[net][0]]].sequential)
+        matrix = numpy.stack([final_values[net] for net in old_cone]).view(numpy.uint8)
+        known = equivalents(final_values)
+        trials = []
+        for cell in topological(new, library):
+            for pin, way in sorted(library[new.cells[cell]].direction.items()):
+                net = new.pins.get((cell, pin))
+                if way != "output" or net not in new_cone:
+                    continue
+                value = new_values[net]
+                if constant(value) or value.tobytes() in known or (~value).tobytes() in known:
+                    continue
+                differ = numpy.unpackbits(matrix ^ value.view(numpy.uint8), axis=1).sum(axis=1)
+                index = int(numpy.argmin(differ))
+                inverted = False
+                if WORDS * 64 - int(differ.max()) < int(differ[index]):
+                    index = int(numpy.argmax(differ))
+                    inverted = True
+                old_net = old_cone[index]
+                trial_value = ~value if inverted else value
+                trial = resimulate(old, library, functions, final_values, {**overrides, old_net: trial_value})
+                trial_wrong = mismatched(trial)
+                if trial_wrong < wrong:
+                    trials.append((len(trial_wrong), len(trials), net, old_net, inverted, trial_value))
+        for _, _, net, old_net, inverted, trial_value in sorted(trials, key=lambda t: t[:2]):
+            if not wrong or old_net in overrides:
+                continue
+            trial = resimulate(old, library, functions, final_values, {**overrides, old_net: trial_value})
+            trial_wrong = mismatched(trial)
+            if trial_wrong < wrong:
+                overrides[old_net] = trial_value
+                final_values = trial
+                wrong = trial_wrong
+                points.append((net, old_net, inverted))
+
     clocked = defaultdict(list)
     for (cell, pin), net in new.pins.items():
         if pin in library[new.cells[cell]].clocks:
