@@ -18,7 +18,10 @@ layout began. DR24 to DR34 come from one review of the derivative's
 floorplan, made on the requirements, the derivative's section of the
 specification (section 15), its settings, its pin table and the record and
 pictures of its placement (R23 and R24), by a reviewer who had no part in
-that floorplan.
+that floorplan. DR35 to DR37 are faults of the RTL of every release,
+shown at the ports of releases 1.1 and 2.0 by checking them against the
+specification and Ports and Registers after release 2.0. Releases 1.1 and
+2.0 carry the fix, and release 1.0 keeps the faults.
 
 The last column names model tests by their place in ``model/test_model.py``,
 bench runs by their ``+test`` argument, and flow stages by their make
@@ -393,3 +396,30 @@ Table 1 lists the findings.
      - Corrected in section 15.3 and 15.4, which now say that the floorplan
        check's figure, with the closed strip, is the one held to 52%.
      - Reading of section 15 against ``make l2-check`` (R24).
+   * - DR35
+     - With one local tag in bin 100 and no remote tag in a 2,048-point
+       acquisition window, the result had index 0, level 8,720, SUM 131,206,
+       MEAN 0 and was valid, and the controller entered tracking. The empty
+       half of the spectrum holds only twiddle residue, which the separation
+       pass normalizes up to the size of a real correlation.
+     - high
+     - A result is valid only when its mean level is not 0 (specification,
+       section 7), judged in the peak unit.
+     - ``model/test_model.py::test_one_side_invalid``, ``+test=invalid`` (empty
+       windows in acquisition and tracking, either side silent).
+   * - DR36
+     - An invalid tracking result whose update a DRIFT write dropped left
+       STATUS.locked at 1 (0x00000207), because locked was set only where an
+       update applied.
+     - medium
+     - locked takes the next tracking bit and the next PEAK valid bit at
+       each acceptance and mode change.
+     - ``+test=invalid`` (dropped update).
+   * - DR37
+     - With loss count 15 and eight invalid results, a LOOP write with loss
+       count 7 left tracking on until the 4-bit invalid count wrapped round
+       to 7.
+     - medium
+     - Tracking ends when the invalid count reaches or passes the loss count.
+     - ``model/test_model.py::test_loss_count_lowered``, ``+test=invalid`` (lowered
+       loss count).
