@@ -619,6 +619,17 @@ def main():
         cell, pin = source
         if not cell:
             fail(f"input port {pin} has no partner in the database")
+
+        # A buffer of the new netlist is not copied. Its loads take its
+        # input, and the repair stage buffers the nets that need it: with
+        # the buffers copied, R32's first patch added 44 of them and the
+        # ECO went over its bound of cells added.
+        if is_buffer(new.cells[cell]):
+            buffered = new.pins.get((cell, "A"))
+            if buffered is None:
+                fail(f"input A of {cell} is open")
+            new_nets[net] = old_net_for(buffered, point)
+            return new_nets[net]
         name = fresh("net")
         new_nets[net] = name
         commands.append(f"add_net {name}")

@@ -89,12 +89,14 @@ $(addprefix l2-,$(L2_STAGES)): l2-%:
 # database in a folder of its own, the SRAM inputs of L2_ANTENNA_PINS
 # get a diode at the pin, and the release 1.0 finishing, stream and view
 # stages then run there on the result. A clock pin over 0.22 ns at slow
-# is over about 140 ps at typical, against the 150 ps limit. The SRAM
-# clock pins are kept within 0.56 ns of the latest register at slow,
+# is over about 140 ps at typical, against the 150 ps limit. The bar is
+# 0.17 ns: in R34 one leaf of the east port branch (sg13g2_buf_4, six
+# registers over 380 um, 0.180 ns at its far pin) held the port-branch
+# spread at 0.105 ns against 0.1 ns. The SRAM clock pins are kept within 0.56 ns of the latest register at slow,
 # which the skew limit of 0.6 ns allows once the 5% derate is added.
 L2_CLOCK_DIR ?= build/tsync_l2_clock
 export L2_CLOCK_START = $(L2_DIR)/6_eco.odb
-export L2_CLOCK_SLEW  = 0.22
+export L2_CLOCK_SLEW  = 0.17
 export L2_CLOCK_SRAM_LEAD = 0.56
 export L2_ANTENNA_PINS = l2/antenna_pins.txt
 
