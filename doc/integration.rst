@@ -50,8 +50,9 @@ database and fails where they differ.
      - Content
    * - LEF abstract
      - ``tsync.lef``
-     - outline, signal pins on Metal3 and Metal4, supply pins on TopMetal1,
-       obstructions on Metal1 to TopMetal1 over the whole outline
+     - outline, signal pins on Metal3 and Metal4 with their antenna areas,
+       supply pins on TopMetal1, obstructions on Metal1 to TopMetal1 over the
+       whole outline
    * - Liberty
      - ``tsync_slow.lib``, ``tsync_typ.lib``, ``tsync_fast.lib``
      - port arcs and clock-tree latency at 1.08 V and 125 C, 1.20 V and
@@ -75,6 +76,19 @@ database and fails where they differ.
 
 The kit models its SRAMs at the fast corner only at -55 C, so the fast model
 combines standard cells at -40 C with SRAMs at -55 C.
+
+Each input pin of the LEF carries the gate area of the cells that it drives
+inside the macro (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``), and
+each output pin the diffusion area of its driver (``ANTENNADIFFAREA``), both
+on the pin's layer and taken from the kit's cell LEF. Every input drives a
+port buffer, so the figures are those of the buffers and of the few cells
+that share an input net. The LEF gives no metal area for the macro's own
+wiring, and the diodes that the macro places on some input nets are not
+counted as diffusion, so the chip's antenna check and repair see each input
+as its bare gate area. The chip routes the clocks, resets and ``scan_en`` to
+the north pins of four copies and the tag bus, the ring and the scan inputs
+to the west pins of copy 0, and its antenna check covers those wires from
+these figures.
 
 1.2 Row
 -------
@@ -854,11 +868,16 @@ integration.
 10 Release 1.1
 ==============
 
-Release 1.1 is run R22, the source-mask ECO on R20's database. Its outline,
-pins, pin order and LEF equal release 1.0's, and its Liberty models are in
-``views/eco1/``. Sections 1 to 9 hold for it except where this section
-says otherwise. R21, an earlier layout of the same change, missed setup
-and is superseded.
+Release 1.1 is run R33, the ECO of the source masks and the validity
+patch on R20's database. Its outline, pins, pin order and LEF pins equal
+release 1.0's, and its LEF and Liberty models are in ``views/eco1/``.
+Sections 1 to 9 hold for it except where this section says otherwise.
+Beside the masks it mends three faults of release 1.0 (choshi-TSYNC
+Releases, section 1.3). A window with an empty local or remote histogram
+gives an invalid result, so a silent remote link counts towards the loss
+of lock instead of moving the offset, STATUS.locked is 0 after any
+accepted invalid result, and a loss count written below the current
+invalid count ends tracking at the next invalid result.
 
 10.1 Register map
 -----------------
@@ -889,12 +908,12 @@ Table 17 gives the registers that changed. Software written for release
 ----------------
 
 The 12 mask registers are spliced into chain 2, between
-``u_regs/write_data[22]`` and ``u_regs/write_data[17]``, both clk_core
-registers of the register file. Table 18 gives the chain lengths of R22.
+``u_regs/write_data[23]`` and ``u_regs/write_data[20]``, both clk_core
+registers of the register file. Table 18 gives the chain lengths of R33.
 The longest chain now sets the load of the row at 3,108 shift cycles
 (155.4 us at 50 ns).
 
-.. list-table:: Table 18. Scan chains, run R22
+.. list-table:: Table 18. Scan chains, run R33
    :header-rows: 1
    :widths: 12 22 22 26 18
 
@@ -907,24 +926,25 @@ The longest chain now sets the load of the row at 3,108 shift cycles
      - 764
      - 2
      - 3,056
-     - R22
+     - R33
    * - 1
      - 765
      - 0
      - 3,060
-     - R22
+     - R33
    * - 2
      - 777
      - 2
      - 3,108
-     - R22
+     - R33
    * - 3
      - 765
      - 2
      - 3,060
-     - R22
+     - R33
 
-``make eco1-scan-sim`` traced these chains on R22's final database and
+The scan simulation of the own checks (``make final-scan-sim`` in
+``make eco1-own-checks``) traced these chains on R33's final database and
 ended SCAN PASS: every chain shifts its bits out unchanged after its own
 length, three patterns with 1 in every synchronizer flop unload all 3,071
 bits as predicted, and a 0 in either core synchronizer stage resets all
@@ -937,9 +957,9 @@ registers), as section 5.2 describes.
 The new registers hang on two new leaves of six registers each, copies of
 neighbouring leaf buffers driven from those buffers' own input nets, so
 every leaf keeps eight sinks or fewer. Tables 19 and 20 give the latency
-and the hop slack of R22 in the form of Tables 4 and 6.
+and the hop slack of R33 in the form of Tables 4 and 6.
 
-.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R22, clock check (ns)
+.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R33, clock check (ns)
    :header-rows: 1
    :widths: 14 18 14 24 16 14
 
@@ -950,25 +970,25 @@ and the hop slack of R22 in the form of Tables 4 and 6.
      - clk_ring insertion
      - Run
    * - slow
-     - 2.063
-     - 0.375
-     - 1.810 to 1.856
-     - 1.482
-     - R22
+     - 2.060
+     - 0.372
+     - 1.806 to 1.850
+     - 1.478
+     - R33
    * - typical
-     - 1.326
-     - 0.259
-     - 1.156 to 1.184
-     - 0.939
-     - R22
+     - 1.329
+     - 0.263
+     - 1.153 to 1.180
+     - 0.936
+     - R33
    * - fast
-     - 0.922
-     - 0.192
-     - 0.793 to 0.820
-     - 0.647
-     - R22
+     - 0.928
+     - 0.198
+     - 0.791 to 0.817
+     - 0.644
+     - R33
 
-.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R22 (ns)
+.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R33 (ns)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -979,49 +999,49 @@ and the hop slack of R22 in the form of Tables 4 and 6.
      - Hold, fast
      - Run
    * - tag
-     - 5.293
-     - 0.913
-     - 7.235
-     - 0.308
-     - R22
+     - 5.369
+     - 0.854
+     - 7.262
+     - 0.290
+     - R33
    * - scan
-     - 6.162
-     - 1.546
-     - 7.504
+     - 6.159
+     - 1.549
+     - 7.503
      - 0.621
-     - R22
+     - R33
    * - ring
-     - 33.650
-     - 2.025
-     - 37.443
-     - 0.716
-     - R22
+     - 33.482
+     - 2.067
+     - 37.392
+     - 0.737
+     - R33
 
 The insertion delays are the late arrivals with the 5% OCV derate, and the
-port-register spread is 0.046 ns at slow, within the specification's
+port-register spread is 0.043 ns at slow, within the specification's
 0.1 ns.
 
 10.4 Open items of release 1.1
 ------------------------------
 
 The macro carries no metal or active fill, in release 1.0 as in 1.1. The
-kit's density deck on the GDS of R20 and R22 read Activ at 34.2% (minimum
+kit's density deck on the GDS of R20 and R22 (not run on R33) read Activ at 34.2% (minimum
 35%), Metal1 to Metal5 at 18% to 32% (minimum 35%), TopMetal1 at 5.9% and
 TopMetal2 at 0% (minimum 25%), over the whole outline. The chip's fill
 must cover the macro's area.
 
 The kit's antenna deck with diodes left out of the count (the strict copy
-of 'signoff help closing') marks four nets into SRAM inputs, the same in
-R20 and R22, at cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against
-a limit of 200. The one at 270.8 enters ``u_fft/u_fft_bank1``. The
-sign-off command's antenna check passed on both layouts.
+of the kit's deck) marks four nets into SRAM inputs, the same in R20, R22
+and R33, at cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against a
+limit of 200. The one at 270.8 enters ``u_fft/u_fft_bank1``. The sign-off
+command's antenna check passes these layouts.
 
 
 11 Release 2.0: two-lane derivative
 ===================================
 
-Release 2.0 is the two-lane derivative ``tsync_l2``, run R31 (run record
-"R28 to R31"). It has the ports, registers, modes and pin order of
+Release 2.0 is the two-lane derivative ``tsync_l2``, run R34 (run record
+"R32 to R34"). It has the ports, registers, modes and pin order of
 release 1.1 with ``LANES = 2``, on a larger outline of its own. Sections
 2 to 8 hold for it except where this section gives other figures. A row of copies must be all of release
 2.0 or all of release 1.x, because the pin offsets differ (section 11.2).
@@ -1077,18 +1097,18 @@ ring master built for one release does not meet the pins of the other.
      - 778.08 to 789.60
      - 737.76 to 749.28
 
-The abutment check placed two copies of R31 from the LEF and found no gap
+The abutment check placed two copies of R34 from the LEF and found no gap
 between any of the 68 pin pairs.
 
 11.3 Clock latency
 ------------------
 
-Table 22 gives the latency of both trees of R31 in the form of Table 4.
+Table 22 gives the latency of both trees of R34 in the form of Table 4.
 The chip balances the four ``clk_core`` pins to one another as in section
 2.3, against the latency of this table, and balances its own registers
 that exchange data with the row against the port registers.
 
-.. list-table:: Table 22. Latency inside one copy, run R31, clock check and Liberty (ns)
+.. list-table:: Table 22. Latency inside one copy, run R34, clock check and Liberty (ns)
    :header-rows: 1
    :widths: 11 13 13 19 18 11 15
 
@@ -1100,31 +1120,31 @@ that exchange data with the row against the port registers.
      - Skew
      - Clock check, clk_ring pins
    * - slow
-     - 1.588, 2.021
-     - 1.536, 1.598
-     - 1.801 to 2.256
-     - 1.939 to 2.016
-     - 0.455
-     - 1.706 to 1.771
+     - 1.679, 2.078
+     - 1.511, 1.556
+     - 1.899 to 2.318
+     - 1.960 to 2.057
+     - 0.419
+     - 1.691 to 1.739
    * - typical
-     - 1.015, 1.297
-     - 0.982, 1.022
-     - 1.145 to 1.441
-     - 1.237 to 1.282
-     - 0.296
-     - 1.085 to 1.127
+     - 1.074, 1.333
+     - 0.968, 0.994
+     - 1.207 to 1.479
+     - 1.248 to 1.308
+     - 0.272
+     - 1.075 to 1.102
    * - fast
-     - 0.709, 0.893
-     - 0.691, 0.715
-     - 0.790 to 0.983
-     - 0.852 to 0.884
+     - 0.750, 0.934
+     - 0.676, 0.692
+     - 0.834 to 1.027
+     - 0.860 to 0.903
      - 0.193
-     - 0.755 to 0.781
+     - 0.743 to 0.759
 
-Against release 1.x the clk_core tree of release 2.0 is about 0.19 ns
+Against release 1.x the clk_core tree of release 2.0 is about 0.26 ns
 longer at slow, so a chip tree balanced for one release is off by that
-much for the other. The tag hop between two copies has +0.460 ns of hold
-slack at fast and +5.055 ns of setup slack at slow in functional mode
+much for the other. The tag hop between two copies has +0.408 ns of hold
+slack at fast and +5.116 ns of setup slack at slow in functional mode
 (``make l2-own-checks``, abutment).
 
 11.4 Power
@@ -1137,9 +1157,9 @@ VDD straps at 59.08 um to 1,797.88 um and 24 VSS straps at 21.28 um to
 1,217.79 um). The chip straps of Table 9 cross them at 288 VDD and 292 VSS
 feed points, which ``flow/checks/ir_sources_l2.toml`` lists.
 
-The sign-off command's static analysis of R31 with ideal supplies at those
-points read 0.121% (1.45 mV) on VDD and 0.135% (1.62 mV) on VSS at
-41.8 mW, the workload's power at the typical corner. That is well within
+The sign-off command's static analysis of R34 with ideal supplies at those
+points read 0.160% (1.92 mV) on VDD and 0.156% (1.87 mV) on VSS at
+42.1 mW, the workload's power at the typical corner. That is well within
 the macro's share of 0.5% per rail in Table 10, which holds for release
 2.0 as well. At 1.20 V the power comes to about 35 mA per copy and 140 mA
 for the row.
@@ -1147,12 +1167,12 @@ for the row.
 11.5 Density, antennas and TopMetal2
 ------------------------------------
 
-The macro carries no fill. The kit's density deck on R31's GDS read the
+The macro carries no fill. The kit's density deck on R34's GDS read the
 layers of Table 23 over the whole outline, so the chip's fill must bring
 Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 up to their minimums
 over the macro.
 
-.. list-table:: Table 23. Density of release 2.0, R31's GDS
+.. list-table:: Table 23. Density of release 2.0, R34's GDS
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1163,34 +1183,35 @@ over the macro.
      - 33.78%
      - 35%
    * - GatPoly
-     - 17.93%
+     - 17.94%
      - 15%
    * - Metal1, Metal2, Metal3
-     - 30.89%, 23.19%, 29.02%
+     - 30.88%, 23.21%, 29.14%
      - 35%
    * - Metal4, Metal5
-     - 22.82%, 14.10%
+     - 22.78%, 14.64%
      - 35%
    * - TopMetal1, TopMetal2
      - 5.81%, 0.00%
      - 25%
 
 The kit's antenna deck with a diode counted only where it joins at or
-below a layer (``make antenna-strict``) found no ratio over 220 on R31's
-GDS. Two inputs of the twiddle table stand at 207.3 and 203.4 against the
-kit's 200, and two SRAM inputs carry a diode placed by the flow for that
-deck (run record "R28 to R31", section 4). The chip's antenna check with
-the strict deck should expect those two nets.
+below a layer (``make antenna-strict``) found no ratio over 220 on R34's
+GDS. Three SRAM inputs stand at 208.7, 204.6 and 204.1 against the kit's
+200 (``u_fft/u_fft_bank2`` A_BIST_DIN[28] and A_BIST_BM[5],
+``u_fft/u_twiddle`` A_BIST_DIN[26]), and two SRAM inputs carry a diode
+placed by the flow for that deck (run record "R28 to R31", section 4). The
+chip's antenna check with the strict deck should expect those three nets.
 
-The macro has no shape on TopMetal2 (``make topmetal2`` on R31's GDS and
+The macro has no shape on TopMetal2 (``make topmetal2`` on R34's GDS and
 database), which is the chip's layer for its straps.
 
 11.6 Four copies in a row
 -------------------------
 
-The seam DRC (``make seam-drc`` with the kit's main rules) on R31's GDS
-found no marker at the seam of two copies, nor at the three seams of four
-copies, that one copy alone lacks. The copies abut with no gap, as in
+The seam DRC (``make seam-drc`` with the kit's main rules) on R34's GDS
+found no marker at the seam of two copies, nor with ``SEAM_COPIES=4`` at
+the three seams of four copies, that one copy alone lacks. The copies abut with no gap, as in
 section 8, and the chip's DRC of the row covers the seams with its own
 layers over them. The two-copy timing check covers the tag, ring and scan
 hops (section 11.3). A row of four was not timed flat.
@@ -1198,9 +1219,9 @@ hops (section 11.3). A row of four was not timed flat.
 11.7 What was run
 -----------------
 
-On R31 the sign-off command ran with the release bars in both modes at the
-three corners, and the own checks, the scan shift simulation, the density
-deck and the seam DRC ran as this section states. Flat timing of a row of
+On R34 the sign-off command ran with the release bars in both modes at the
+three corners, and the own checks, the scan shift simulation of the final
+netlist, the density deck and the seam DRC ran as this section states. Flat timing of a row of
 four copies, the chip's tree and the chip's IR drop up to the feed points
 were not run. The sign-off DRC checks the SRAMs as black boxes, and the
 seam DRC reads their layouts.

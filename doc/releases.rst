@@ -82,6 +82,23 @@ and section 1.4 gives the run from a fresh clone.
 - The locked limits plan 62,000 cells, twice the specification's size of about
   31,000 standard cells, so the size check does not hold the design to it.
 
+Release 1.0 also carries three faults of the RTL that releases 1.1 and 2.0
+mend (choshi-TSYNC Design Review, DR35 to DR37). Its layout is kept, so
+software that drives a copy of release 1.0 must allow for them:
+
+- A window with an empty local or remote histogram can give a valid
+  result, which moves the offset and, in acquisition, starts tracking. A
+  remote link that falls silent thus lets the loop follow noise with
+  STATUS.locked at 1.
+- STATUS.locked stays 1 after an accepted invalid result whose update a
+  register-file event dropped.
+- A loss count written below the current invalid count ends tracking only
+  after the 4-bit invalid count wraps round to it.
+
+The LEF of the release commit has no antenna areas on its pins. The LEF
+that ``make lef`` writes from the same layout at later commits, and the one
+in ``views/``, carry them (choshi-TSYNC Integration Notes, section 1.1).
+
 1.4 Fresh-clone run
 -------------------
 
@@ -129,18 +146,22 @@ and a release is made from that verdict.
 Release 1.1 adds source masks to release 1.0 as a functional ECO on the
 routed database of R20. SOURCE gains a 6-bit local and a 6-bit remote mask,
 reset to all ones, a tag matches a source when ``((source ^ id) & mask)``
-is 0, and ID reads 0x54530101 (Ports and Registers, section 4.2). With the
-masks at their reset value the macro behaves as release 1.0. Its layout is
-run R22, built by the flow of commit 26110c4. R21, the first layout of the
-same patch by the flow of commit 262c6ba, missed setup and is superseded
-(section 2.5). Release 1.1 is commit 23f98b3 (section 2.4).
+is 0, and ID reads 0x54530101 (Ports and Registers, section 4.2). It also
+mends the three faults of section 1.3: a window with an empty histogram is
+never valid, STATUS.locked follows the last accepted result, and tracking
+ends when the invalid count reaches or passes the loss count. With the
+masks at their reset value the macro behaves as release 1.0 apart from
+those mends. Its layout is run R33, built by the flow of commit 68bdd91
+(section 2.4). R21 and R22 laid out the source masks alone, and R32 the
+same patches as R33 (section 2.5).
 
 2.1 How the ECO is built
 ------------------------
 
-The RTL, bench, model and case changes are one patch, ``eco/source_masks.patch``,
-which ``make eco1-source`` applies to a copy of the frozen sources in
-``build/eco1/src``. The scripts and RTL of release 1.0 are unchanged, so
+The RTL, bench, model and case changes are two patches,
+``eco/source_masks.patch`` and ``eco/validity_and_lock.patch``, which
+``make eco1-source`` applies in that order to a copy of the frozen sources
+in ``build/eco1/src``. The scripts and RTL of release 1.0 are unchanged, so
 ``make`` still rebuilds R20. The ECO then runs as scripted stages on R20's
 final database:
 
@@ -174,11 +195,16 @@ macro and port outputs, to find the nets of R20 that the new netlist
 still needs. Where the change first enters the logic, a new net that
 equals an old one with the new registers held at their reset value
 drives that old net's loads (a rectification point), so that the old
-logic behind it is kept. Of the nets of R20 that carry a copied gate's
+logic behind it is kept. A change that adds no register, such as the
+loss-count comparison, has no held value to match: the new nets in the
+fan-in of the register inputs still wrong are then tried against the old
+net whose value differs on the fewest patterns, and the point that rights
+the most inputs is taken first. Of the nets of R20 that carry a copied gate's
 input, the one that runs nearest to the point the copy serves is taken,
 so that a copy by the binner reads the repeaters' copy of a source ID and
 not the register at the other end of the tag band. The remaining changed
-register inputs get copies of their cones from the new netlist. ABC then
+register inputs get copies of their cones from the new netlist, without
+its buffers, whose loads take the buffer's input. ABC then
 proves every register, latch, clock gate and macro input of the patched
 netlist equal to the new netlist's, and any input that fails gets its cone
 copied again with fewer matches. The gates that drive nothing afterwards
@@ -193,85 +219,94 @@ tree. Its exceptions are written by ``make eco1-frozen`` into
 ``signoff/tsync_eco1_frozen.toml``: the 12 new registers and 2 new leaf
 buffers of the clock tree, the cells that the sweep and the repair stage
 removed, and the logic cells that stepped aside for the new cells or the
-repair stage's buffers. The frozen check of the sign-off run on R22 passed
-all seven items with these figures: 370 cells added, 171 removed, 24
-resized, 268 moved and 1,646 nets routed again.
+repair stage's buffers. The frozen check of the sign-off run on R33 passed
+all seven items with these figures: 371 cells added, 146 removed, 17
+resized, 163 moved and 1,484 nets routed again.
 
-The ECO's own bounds were derived again for the patch of commit 26110c4,
-from a trial of its stages in a scratch folder before R22 ran (run record
-of R22, section 3), and committed with that flow: 410 cells added, 310
-moved and 1,850 nets routed again. R22 is within all three. Of
-the 370 cells added, 275 are the patch's (12 of them registers), 2 the
-leaf buffers, 11 antenna diodes, and the rest buffers of the repairs on
-placement and on the extracted wires. The moved cells stepped aside by a
-few um each (a median of one row in the trial).
+The ECO's own bounds are 410 cells added, 310 moved and 1,850 nets routed
+again, derived for the source masks from a trial of their stages before
+R22 ran (run record of R22, section 3). R33 is within all three. Of the
+371 cells added, 272 are the patch's (12 of them registers), 2 the leaf
+buffers, and 97 buffers and delay cells of the repairs on placement and on
+the extracted wires. A count of the final database against R20 without
+fill gives 384 new cells, 13 more than the figure, which matches the 13
+antenna diodes of the patch and repair stages.
 
 2.3 What its sign-off covers
 ----------------------------
 
-``make eco1-frozen`` built R22 in 22 minutes 44 seconds of wall time with
-the flow of commit 26110c4, at eight threads. A sign-off run with
-``--record`` at that commit wrote the ECO's figures to
-``runs/signoff.csv``. ``make eco1-signoff`` at commit 9e026ba then
-rewrote the views, ran the sign-off command with ``--release`` on R22 in
-both modes at the slow, typical and fast corners, and ran the own checks
-on R22's database, in 22 minutes more. It ended::
+``make eco1-frozen`` built R33 with the flow of commit 68bdd91, at eight
+threads. A sign-off run with ``--record`` on it wrote the ECO's figures to
+``runs/signoff.csv``: setup +0.189 ns at slow, hold +0.057 ns at fast,
+35.3 mW. ``make eco1-signoff`` runs the sign-off command with ``--release``
+on R33 in both modes at the slow, typical and fast corners and then the own
+checks on its database, among them the scan simulation of the final
+netlist and the four-state run of the patched copy.
+
+In the fresh clone of section 2.4 it ended::
 
     SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
 
-Every check passed: setup (+0.334 ns at slow) and hold (+0.051 ns at
-fast, shift mode), slew, load and fanout, clocks, DRC, LVS, antennas,
-routing, IR drop (0.195%), the equivalence with the resynthesized RTL,
-the comparison with the RTL, gate-level simulation, the bench, mutants and
-coverage on the patched copy, crossings, the eight fault patches of the
-changed logic, the rebuilt views, the frozen table, the ECO's bounds and
-the record. The own checks all passed: clock insertion (2.063 ns), skew
-(0.375 ns) and port spread (0.046 ns), hold share (1.89%), TopMetal2, the
-Liberty models against extraction, two abutted copies with the seam DRC,
-and the IR feed points. The sign-off DRC reads the SRAMs as black boxes;
-the seam DRC reads their layouts. Density and the strict antenna deck are
-outside the sign-off (choshi-TSYNC Integration Notes, section 10.4).
+Every check passed: setup (+0.189 ns at slow, +8.083 ns in shift mode)
+and hold (+0.057 ns at fast, shift mode; +0.066 ns functional), slew, load
+and fanout, clocks, DRC, LVS, antennas, routing, IR drop (0.195%, 2.34 mV,
+at 35.3 mW), the equivalence with the resynthesized RTL, the comparison
+with the RTL, gate-level simulation, the bench of the patched copy (16
+runs, ``+test=invalid`` among them), mutants (96.7%) and coverage (99.1%
+of lines), crossings, the ten faults, the rebuilt views, the frozen table,
+the ECO's bounds and the record 21 of 21. The sign-off DRC reads the SRAMs
+as black boxes; the seam DRC reads their layouts. Density and the strict
+antenna deck are outside the sign-off (choshi-TSYNC Integration Notes,
+section 10.4).
 
 Two mutants survive the copy's mutant draw: the FFT clock gate's enable
 stuck at 1 and the lost reset on the offset-write pulse. No port shows
-either, and the internal-net checks did not run in the sign-off above. The
-internal-net checks of the copy (``make eco1-internal-checks``, part of
-``make eco1-own-checks``) passed all eleven runs in 6 minutes 29 seconds.
-Both mutants are faults of ``signoff/tsync_eco1.toml``, and ``signoff run
-signoff/tsync_eco1.toml --only faults`` caught them through those checks,
-with 10 of 10 faults caught in 21 minutes::
-
-    PASS  faults       10 of 10 items passed, 1269 s
+either. The internal-net checks of the copy (``make eco1-internal-checks``,
+part of ``make eco1-own-checks``) catch both, and both are faults of
+``signoff/tsync_eco1.toml``, caught through those checks.
 
 2.4 Release commit and fresh clone
 -----------------------------------
 
-Release 1.1 is commit 23f98b3, R22 with its flow (commit 26110c4), its
-frozen exceptions, views, record and pending list (commit 9e026ba) and
-these notes. A fresh clone of 23f98b3 with an empty build folder and the
-locked limits beside it ran ``make signoff`` at eight threads in 1 hour 52
-minutes 45 seconds of wall time, with the exit status 0. It rebuilt R20 from
-the RTL and ended ``SIGNOFF PASS tsync: 32 passed; not applicable: frozen,
-levels``, with faults 10 of 10, the record 21 of 21 and all seven own checks
-passing. It then built the ECO on that database, and ``make eco1-frozen``
-found the committed exceptions up to date. The ECO's sign-off ended
-``SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels``, with the
-frozen check 7 of 7, the ECO's bounds, faults 8 of 8 and the record 21 of
-21, and its own checks all passed. The clone's final DEF files of R20 and
-R22 and the ECO's placement, repair and final reports equal those of the
-build folder byte for byte. The commits after 23f98b3 change only the
-README, these notes and the run records.
+Release 1.1 is commit 68bdd91, R33 with its flow, frozen exceptions, views
+and record. The commits after it change only the documents and the run
+records. A fresh clone of 68bdd91 with an empty build folder and the locked
+limits beside it ran ``make signoff`` at eight threads, release 1.0 and
+its ECO in one sequence and release 2.0 beside it, and printed::
 
-2.5 R21
--------
+    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks
+    SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
+    own checks: 0 failed, output in build/checks_eco1
+    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks_l2
+    make signoff: 224 min, passed
 
-R21 laid the same patch into R20 with the flow of commit 262c6ba and
-missed setup at slow by 4.504 ns on 67 endpoints, with 12 slew pins over
+It rebuilt R20 from the RTL and the ECO on it, and ``make eco1-frozen``
+found the committed exceptions up to date. The clone's final DEF files of
+R20, R33 and R34 equal those of the build folder byte for byte.
+
+2.5 Earlier layouts
+-------------------
+
+R21 laid the source masks alone into R20 with the flow of commit 262c6ba
+and missed setup at slow by 4.504 ns on 67 endpoints, with 12 slew pins over
 the limit and its bounds of 475 cells added, 150 moved and 1,600 nets
 routed again missed (648, 243 and 2,092). Its sign-off with ``--release``
 ended ``SIGNOFF FAIL tsync_eco1: 28 passed; failed: frozen, slack,
-electrical, goals, record``. Its causes and the changes that R22 makes are
-in the run records of R21 and R22.
+electrical, goals, record``.
+
+R22 laid the source masks alone with the flow of commit 26110c4 and was
+release 1.1 until the validity patch. Its sign-off with ``--release``
+ended ``SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels``, with
+setup +0.334 ns, hold +0.051 ns, 370 cells added, 268 moved and 1,646 nets
+routed again. A fresh clone of commit 23f98b3 rebuilt R20 and R22 and
+signed both off with ``make signoff`` in 1 hour 53 minutes. That commit
+still rebuilds R22.
+
+R32 laid the same patches as R33 with the new netlist's buffers copied.
+It added 434 cells against the bound of 410 and was not signed off. The
+causes and figures of R21, R22 and R32 are in their run records.
 
 
 3 Release 2.0
@@ -280,9 +315,11 @@ in the run records of R21 and R22.
 Release 2.0 is the two-lane derivative ``tsync_l2``: release 1.1's logic
 with ``LANES = 2`` and each lane keeping its own pass-setting registers,
 on an outline of 1,832.64 um by 1,224.72 um (choshi-TSYNC Specification,
-section 15). Its layout is run R31, built by the flow of commit 8d6512e
-from the placement of R24 (run record "R28 to R31"), and release 2.0 is
-that commit with these notes (section 3.4).
+section 15). It carries the validity patch of release 1.1. Its layout is
+run R34, built by the flow of commit 68bdd91 from the derivative's RTL
+(run record "R32 to R34"). R31, the layout before the validity patch, was
+built by the flow of commit 8d6512e from the placement of R24 (run record
+"R28 to R31") and signed off there (section 3.4).
 
 3.1 Changes from release 1.1
 ----------------------------
@@ -302,9 +339,9 @@ Table 3 sets release 2.0 beside release 1.1.
    * - Outline
      - 1,676.64 x 1,122.66 um
      - 1,832.64 x 1,224.72 um
-   * - Cells placed, cell area
-     - 35,531, 510,354 um2 (R22)
-     - 50,455, 690,074 um2 (R31)
+   * - Cell area
+     - 510,246 um2 (R33)
+     - 689,871 um2 (R34)
    * - FFT channels, lane band, tag band
      - release 1.0's floorplan
      - 180 um, 431 um, 148 um
@@ -316,8 +353,8 @@ Table 3 sets release 2.0 beside release 1.1.
      - four segments with their own trunks
    * - Clock-leaf and diode ECO on the routed database
      - none
-     - ``make l2-clock-eco``: no leaf resized in R31, diodes at two SRAM
-       inputs
+     - ``make l2-clock-eco``: two leaves of the east port branch resized
+       in R34, diodes at two SRAM inputs
 
 The ports and modes are those of release 1.1, and its function is
 release 1.1's with both lanes (choshi-TSYNC Specification, section 15.1).
@@ -327,23 +364,33 @@ limit of 15,000.
 3.2 What is signed off
 ----------------------
 
-``signoff run signoff/tsync_l2.toml --release`` on R31 at commit 8d6512e
-passed every check in both modes at the slow, typical and fast corners,
-with the locked outline goal, in 23 minutes 45 seconds::
+A sign-off run with ``--record`` on R34 wrote its figures to
+``runs/signoff.csv``: setup +0.603 ns at slow, hold +0.052 ns at fast,
+42.1 mW. ``make l2-signoff`` runs the sign-off command with ``--release``
+on R34 in both modes at the slow, typical and fast corners, with the
+locked outline goal, and then the own checks, among them the strict
+antenna deck, the scan simulation of the final netlist and the four-state
+run of the two-lane copy.
+
+In the fresh clone of section 3.4 it ended::
 
     SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
 
-Setup is +0.713 ns at slow and hold +0.056 ns at fast, the clock-pin slew
-at typical 111.0 ps, the static drop 0.135% at 41.8 mW, DRC and LVS clean,
-the bench, mutants (96.7%) and coverage (99.5% of lines) of the two-lane
-copy, its two faults caught by the internal-net checks, the rebuilt views
-and the record 19 of 19. ``make l2-own-checks`` passed every own check on
-the same database: clock insertion delay 2.256 ns, skew 0.455 ns and
-port-register spread 0.077 ns at slow, hold share 1.51%, TopMetal2, the
-Liberty models within 22 ps, two abutted copies with the seam DRC, the IR
-feed points, the strict antenna deck (highest ratio 207.3) and the copy's
-internal-net checks. ``make l2-scan-sim`` on the same database ended
-SCAN PASS. The run record "R28 to R31" gives the details.
+Setup is +0.603 ns at slow (+7.688 ns in shift mode) and hold +0.052 ns at
+fast, the clock-pin slew at typical 106.0 ps, the static drop 0.160% at
+42.1 mW, DRC and LVS clean, the bench of the two-lane copy 16 runs of 16,
+mutants 96.7% and coverage 99.5% of lines, its two faults caught by the
+internal-net checks, the rebuilt views and the record 19 of 19. The own
+checks all passed on the same database: clock insertion delay 2.318 ns,
+skew 0.419 ns and port-register spread 0.097 ns at slow, hold share 1.53%,
+TopMetal2, the Liberty models within 49 ps, two abutted copies with the
+seam DRC (tag-hop hold +0.408 ns at fast), the IR feed points, the scan
+simulation of the final netlist (SCAN PASS), the four-state run of the
+two-lane copy, the strict antenna deck (highest ratio 208.7, three nets
+over 200 and none over 220) and the copy's internal-net checks. The seam
+DRC of four copies (``SEAM_COPIES=4``) found no new marker at the three
+seams. The density deck read the figures of Integration Notes, section
+11.5.
 
 3.3 Pending items and known weaknesses
 --------------------------------------
@@ -356,6 +403,7 @@ SCAN PASS. The run record "R28 to R31" gives the details.
   (DR24). The global router counts no Metal5 over the SRAMs, with or
   without the straps (R29), and opening it was not tried.
 - The twiddle table faces bank 1 (DR25). No run has met congestion there.
+- The port-branch spread at slow is 0.097 ns against 0.1 ns.
 - The macro carries no fill, and the density deck reads every metal under
   its minimum (Integration Notes, section 11.5).
 - The ECO's scripts, the clock ECO among them, repeat exactly only at eight
@@ -369,25 +417,9 @@ SCAN PASS. The run record "R28 to R31" gives the details.
 3.4 Release commit and fresh clone
 ----------------------------------
 
-Release 2.0 is commit 8d6512e, R31 with its flow, diode list, views and
-record. The commits after it change only the README, these notes, the
-run records and the step times that ``make test`` prints (b986ec1). A fresh clone of 8d6512e with an empty build folder and the
-locked limits beside it ran ``make signoff`` at eight threads in 125
-minutes of wall time, with the exit status 0. It rebuilt releases 1.0,
-1.1 and 2.0 from the RTL, release 1.0 and its ECO in one sequence and the
-derivative beside it, and printed::
+Release 2.0 is commit 68bdd91, R34 with its flow, diode list, views and
+record, signed off in the fresh clone of section 2.4.
 
-    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
-    own checks: 0 failed, output in build/checks
-    SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
-    own checks: 0 failed, output in build/checks_eco1
-    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
-    own checks: 0 failed, output in build/checks_l2
-    make signoff: 125 min, passed
-
-Every sign-off ran with the release bars. Faults were caught 10 of 10 in
-releases 1.0 and 1.1 and 2 of 2 in release 2.0, and the record passed 21
-of 21, 21 of 21 and 19 of 19. ``make eco1-frozen`` found the committed
-exceptions up to date. The clone's final DEF files of R20, R22 and R31
-equal those of the build folder byte for byte, so the shared tree script's
-new setting left releases 1.0 and 1.1 unchanged.
+Release 2.0 was first R31 at commit 8d6512e, signed off there with
+``SIGNOFF PASS tsync_l2: 32 passed`` and rebuilt from a fresh clone of
+that commit; that commit still rebuilds R31.

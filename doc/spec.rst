@@ -2130,9 +2130,11 @@ early segments up to the latest branch. Release 1.x keeps one segment.
 The tree stage's port balance slows early port registers by giving their
 leaf drivers a smaller size. On the routed database a clock ECO
 (``make l2-clock-eco``) therefore resizes leaf drivers on the extracted
-wires. A leaf driver with a clock pin over 0.22 ns of slew at slow takes
-the next larger size, because 0.22 ns at slow is about 140 ps at
-typical against the limit of 150 ps. A buffer that clocks only an SRAM pin
+wires. A leaf driver with a clock pin over 0.17 ns of slew at slow takes
+the next larger size. At 0.22 ns at slow a pin is about 140 ps at typical,
+against the limit of 150 ps, and a port-branch leaf with a pin between
+0.17 ns and 0.22 ns can lag the other port registers by more than the
+0.1 ns that section 12.6 allows. A buffer that clocks only an SRAM pin
 more than 0.56 ns ahead of the latest register at slow takes the next
 smaller size, because the clock check, with the 5% derate, reads such a
 lead about 5% longer, against the skew limit of 0.6 ns. Only the nets of

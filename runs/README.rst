@@ -321,6 +321,37 @@ router's markers.
      - n/a (incremental route)
      - 0
      - 690,074
+   * - R32
+     - 2026-12-28
+     - release 1.1 ECO on R20 with the validity patch, buffers of the new
+       netlist copied; 434 cells added against the bound of 410, not
+       signed off
+     - +0.224
+     - 0.000
+     - +0.173 (fast +0.066)
+     - n/a (incremental route)
+     - 0
+     - not read
+   * - R33
+     - 2026-12-28
+     - release 1.1 ECO on R20 with the validity patch, no buffer copied,
+       through GDS and sign-off
+     - +0.189
+     - 0.000
+     - +0.174 (fast +0.066)
+     - n/a (incremental route)
+     - 0
+     - 510,246
+   * - R34
+     - 2026-12-28
+     - derivative from its RTL with the validity patch, through GDS and
+       sign-off
+     - +0.603
+     - 0.000
+     - +0.233 (fast +0.052)
+     - 0 (routing stage)
+     - 0
+     - 689,871
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
@@ -329,7 +360,9 @@ The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r17_r19_repair_and_ports.rst``, ``r21_eco1_source_masks.rst`` and
 ``r22_eco1_room.rst``, and for the two-lane derivative
 ``r23_r24_l2_placement.rst``, ``r25_l2_first_pass.rst``,
-``r26_r27_l2_clock.rst`` and ``r28_r31_l2_release.rst``.
+``r26_r27_l2_clock.rst`` and ``r28_r31_l2_release.rst``. Both releases
+were laid out again with the validity patch in
+``r32_r34_result_validity.rst``.
 ``seam_drc.rst`` records the seam DRC of R20's GDS, and
 ``antenna_strict.rst`` the strict antenna deck on the GDS of R20 and R22.
 The sign-off command's recorded figures are in ``signoff.csv``.

@@ -144,10 +144,14 @@ that branch the next size (``sg13g2_buf_8``), and the spread fell to
      - 0, 2
      - 2, 2
 
-4 Not checked here
-==================
+4 Sign-off and what is left
+===========================
 
-The sign-off figures of both layouts are those of ``make signoff`` in the
-fresh clone named in the README and the release notes. The strict antenna
-deck reads R34's GDS inside its own checks. R34's port-branch spread
-leaves 3 ps to the limit.
+``make signoff`` in a fresh clone of commit 68bdd91 passed at every level
+in 224 minutes, beside a CI run at the lowest priority: ``SIGNOFF PASS
+tsync_eco1: 33 passed`` on R33 and ``SIGNOFF PASS tsync_l2: 32 passed`` on
+R34, with all own checks of both. The clone's final DEF files of R33 and
+R34 equal those of the build folder. The strict antenna deck, not an own
+check of release 1.1, marks on R33 the same four nets as on R20 and R22
+(highest 270.8). R34's port-branch spread leaves 3 ps to the limit, and
+R33 was not run through the density deck.

@@ -9,8 +9,9 @@ cross-correlates them, and a tracking loop keeps offset and drift locked. A
 register ring on its own 25 MHz clock configures the macro. Four copies abut in
 a row on the chip, one per remote link. The design has one butterfly lane
 (`LANES = 1`), about 32,000 cells and seven SRAMs. Release 1.1 adds source
-masks as an ECO, and release 2.0 is a two-lane derivative on a larger
-outline (sections below).
+masks and mends the result validity, STATUS.locked and the loss count as an
+ECO, and release 2.0 is a two-lane derivative with the same function on a
+larger outline (sections below).
 
 ![Routed macro, one lane (run R20)](runs/final_routed.png)
 
@@ -86,73 +87,57 @@ passing. From release 1.1 on,
 
 Release 1.1 adds a 6-bit local and a 6-bit remote source mask to SOURCE,
 reset to all ones, so that one side can take an aligned block of detector
-channels (Ports and Registers, section 4.2). It is built as a functional ECO
-on R20's routed database. The frozen RTL and the release 1.0 scripts are
-unchanged, so `make` still rebuilds R20. The RTL, bench, model and case
-changes are the patch `eco/source_masks.patch`, which `make eco1-source`
-applies to a copy in `build/eco1/src`. The ECO's sign-off configuration is
-`signoff/tsync_eco1.toml`, with the locked limits of
-`signoff/tsync_eco1.limits.toml`, a `[frozen]` table that starts at R20's
-final database, and its own bounds on the cells added and moved and the nets
-routed again.
+channels (Ports and Registers, section 4.2). It also mends three faults of
+release 1.0's RTL: a window with an empty local or remote histogram is never
+valid, STATUS.locked follows the last accepted result, and tracking ends
+when the invalid count reaches or passes the loss count (Design Review,
+DR35 to DR37). It is built as a functional ECO on R20's routed database.
+The frozen RTL and the release 1.0 scripts are unchanged, so `make` still
+rebuilds R20. The RTL, bench, model and case changes are two patches,
+`eco/source_masks.patch` and `eco/validity_and_lock.patch`, which
+`make eco1-source` applies in that order to a copy in `build/eco1/src`.
+The ECO's sign-off configuration is `signoff/tsync_eco1.toml`, with the
+locked limits of `signoff/tsync_eco1.limits.toml`, a `[frozen]` table that
+starts at R20's final database, and its own bounds on the cells added and
+moved and the nets routed again.
 
-Its layout is run R22, built by `make eco1-frozen` with the flow of commit
-26110c4 in 22 minutes 44 seconds (run record "R22. The source-mask ECO with
-near inputs, wire-length plans and room"). R21, the first layout of the same
-patch, missed setup at slow by 4.504 ns (run record "R21. The source masks
-as a functional ECO on R20's database"): its copied gates read the source
-IDs at the east end of the tag band for the binner at the west end, and the
-repair stage's buffers were legalized up to 300 um from their drivers. R22's
-copied gates read the repeaters' copies nearest the logic they join, the new
-cells are planned at the least wire length, and the new registers and the
-repair stage's buffers get room beside their targets. The layout picture of
-R22 is `runs/eco1_routed.png`.
+Its layout is run R33, built by `make eco1-frozen` (run record "R32 to
+R34"). The patch stage finds the points where each change enters the
+logic: for the source masks, nets that equal an old net with the new
+registers held at reset, and for the changes that add no register, new
+nets that differ least from an old net. It proves the patched register
+inputs equal to the resynthesized RTL with ABC and copies no buffer of the
+new netlist. R32, the same patch with the buffers copied, added 434 cells
+against the bound of 410. The layout picture is `runs/eco1_routed.png`.
 
-| Item | Figure, run R22 |
+| Item | Figure, run R33 |
 |---|---|
-| RTL patch | 21 lines in four files |
-| Changed register inputs, rectification points | 13, 12 (no input re-copied after the ABC proof) |
-| Cells added by the patch, removed by the sweep | 275 (12 scan registers), 172 |
-| New cells' distance from their planned places | median 7.95 um, largest 26.93 um, 11 over 20 um (43 before the room pass) |
+| RTL patches | source masks (21 lines in four files), validity and lock (three files) |
+| Rectification points, register inputs given their cones | 26, 0 |
+| Cells added by the patch, removed by the sweep | 272 (12 scan registers), 146 |
 | Clock | two new leaves of 6 registers, copies of neighbouring leaf buffers |
 | Scan | the 12 registers spliced into chain 2, now 777 registers |
-| Nets routed again by the patch, router markers, antenna diodes | 940, 0, 11 |
-| Repair stage | 2 rounds, 18 buffers at rule misses, 13 buffers sized |
-| Setup at slow, flow report | -2.372 ns routed and extracted, +0.334 ns after repair |
+| Nets routed again by the patch, router markers, antenna diodes | 865, 0, 12 |
+| Repair stage | 1 round, 10 buffers at rule misses |
+| Setup at slow, flow report | -2.069 ns routed and extracted, +0.189 ns after repair |
 | Hold at fast, flow report | +0.066 ns |
-| Setup at slow, hold at fast, both modes, sign-off | +0.334 ns; +0.051 ns (shift mode; +0.066 ns functional) |
+| Setup at slow, hold at fast, both modes, sign-off | +0.189 ns; +0.057 ns (shift mode; +0.066 ns functional) |
 | Slew, capacitance, fanout, sign-off | met |
 | Static IR drop, power, sign-off | 0.195% (2.34 mV), 35.3 mW |
-| Frozen check: cells added, removed, resized, moved; nets routed again | 370, 171, 24, 268; 1,646 (bounds 410 added, 310 moved, 1,850 routed) |
-| Own checks on R22 | all passed: insertion 2.063 ns, skew 0.375 ns, port spread 0.046 ns, hold share 1.89%, Liberty within 0.1 ns, tag hop hold +0.308 ns at fast, seam DRC no new marker |
-| Scan simulation on R22 (`make eco1-scan-sim`) | SCAN PASS, chains 764, 765, 777 and 765 |
-| LEF | equal to release 1.0's |
+| Frozen check: cells added, removed, resized, moved; nets routed again | 371, 146, 17, 163; 1,484 (bounds 410 added, 310 moved, 1,850 routed) |
+| LEF | release 1.0's pins, with antenna areas |
 
-The ECO's sign-off, `make eco1-signoff` (the command with `--release` on
-R22, then the own checks), ended `SIGNOFF PASS tsync_eco1: 33 passed; not
-applicable: levels`, and all seven own checks passed, 22 minutes in all at
-commit 9e026ba. Every check ran in both modes at the slow, typical and fast
-corners: setup +0.334 ns at slow and hold +0.051 ns at fast on the kit's
-extraction, no slew, load or fanout miss, DRC, LVS, antennas, IR drop, the
-equivalence with the resynthesized RTL, the comparison with the RTL,
-gate-level simulation, the bench, mutants and coverage on the patched copy,
-the eight fault patches of the changed logic, the rebuilt views, the frozen
-table and the ECO's bounds. A run with `--record` at commit 26110c4 wrote
-the ECO's figures to `runs/signoff.csv` first.
-
-Release 1.1 is commit 23f98b3 (choshi-TSYNC Releases, section 2.4). A fresh
-clone of it, with an empty `build/` and the locked limits beside it, ran
-`make signoff` in 1 hour 53 minutes: R20 rebuilt from the RTL ended
-`SIGNOFF PASS tsync: 32 passed`, the ECO on it ended `SIGNOFF PASS
-tsync_eco1: 33 passed`, all own checks of both passed, and the final DEF
-files equal those of R20 and R22 byte for byte.
+R22, the layout of release 1.1 before the mend, was signed off at commit
+23f98b3 (Releases, section 2.4). That commit still rebuilds it; the
+patch stage here no longer gives the same database, because it copies no
+buffer and finds points of changes without new registers.
 
 ## Release 2.0: two-lane derivative tsync_l2
 
 Release 2.0 is the derivative `tsync_l2`, with the function of release 1.1
 and both butterfly lanes (`LANES = 2`), so that a 2,048-point correlation
 takes 13,011 cycles and a 256-point window 1,379 without scaling. It is
-built from a copy of the frozen RTL with the release 1.1 patch and
+built from a copy of the frozen RTL with the release 1.1 patches and
 `l2/lanes.patch` (`make l2-source`), which sets `LANES` and keeps each
 lane's pass-setting registers apart. The release 1.0 stage scripts run on
 it in `build/tsync_l2/`, with the settings of `flow/l2.mk`:
@@ -163,10 +148,12 @@ each with its own trunk and tap (`L2_TAG_SEGMENTS`; release 1.x keeps one
 and its tree stage writes the same database as before). A clock-leaf and
 diode ECO then works on the repaired database in `build/tsync_l2_clock/`
 (`make l2-clock-eco`, `l2-clock-gds`, `l2-clock-views`): it resizes leaf
-drivers over their slew, and places a diode at each SRAM input of
-`l2/antenna_pins.txt`. `make l2-signoff` runs the sign-off command with
+drivers whose clock pins exceed 0.17 ns of slew at slow, and places a
+diode at each SRAM input of `l2/antenna_pins.txt`. `make l2-signoff` runs the sign-off command with
 the release bars and the own checks (`make l2-own-checks`, which add the
 strict antenna deck and the copy's internal-net checks) on its result.
+`make l2-scan-sim` runs the scan simulation on the placed database; the
+own checks run it on the final one.
 `make l2-density` runs the kit's density deck, and `make l2-handoff`
 packs the views. Its sign-off configuration is `signoff/tsync_l2.toml`
 with the locked `signoff/tsync_l2.limits.toml`, its views are in
@@ -174,41 +161,43 @@ with the locked `signoff/tsync_l2.limits.toml`, its views are in
 channels, bands, tree and diodes, and the Integration Notes, section 11,
 and the Releases, section 3, describe the release.
 
-Its layout is run R31, built by the flow of commit 8d6512e from the
-placement of R24 (run records "R23 and R24" and "R28 to R31"). R28 built
-the segmented tree, R29 tested the SRAM straps in the global route, and
-R30 and R31 added the diodes. The layout picture is `runs/l2_routed.png`.
+Its layout is run R34, built by the flow of commit 68bdd91 from the
+derivative's RTL with the validity patch (run record "R32 to R34"). R31,
+the layout of release 2.0 before the mend, was signed off at commit
+8d6512e, which still rebuilds it (run records "R23 and R24" and "R28 to
+R31"). The layout picture is `runs/l2_routed.png`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lanes, 2,048-point correlation, 256-point window | 2, 15,000, 2,000 cycles | 2, 13,011, 1,379 | bench workload of the copy, sign-off |
 | Binner drops | 0 | 0 | bench workload of the copy, sign-off |
-| Cells | 62,000 | 48,792 synthesized, 50,455 placed | R31, sign-off |
-| Outline | 2,244,500 um2 (locked goal), 52% at 3:2 | 1,832.64 x 1,224.72 um (2,244,471 um2), 51.7% | R24 floorplan check, R31 sign-off |
-| Setup at slow, hold at fast, both modes | met | +0.713 ns and +7.767 ns at slow, +0.056 ns at fast (func, shift) | R31, sign-off |
-| Router markers, antenna nets, slew and load misses | 0 | 0, 0, 0 | R31, sign-off |
-| Clock-pin slew at typical | 150 ps | 111.0 ps | R31, sign-off |
-| Clock insertion delay at slow | 2.7 ns | 2.256 ns (2.406 in R27) | R31, clock check |
-| Clock skew | 0.6 ns | 0.455 ns at slow (0.600 in R27), 0.296 typical, 0.193 fast | R31, clock check |
-| Port registers within | 0.1 ns | 0.077 ns at slow, 0.044 typical, 0.032 fast | R31, clock check |
-| Static IR drop | 3% | 0.135% on VSS (1.62 mV), 0.121% on VDD, at 41.8 mW | R31, sign-off |
-| Strict antenna deck | ratio 220 | 207.3 (two twiddle inputs over 200, diodes at the two inputs over 220 in R28) | R31, `make antenna-strict` |
-| Liberty against extraction | 100 ps | 22 ps | R31, liberty-compare |
-| Two abutted copies, seam DRC of two and four copies | clean | clean, tag hop hold +0.460 ns at fast, no new marker | R31 |
-| Density | kit's minimums, judged on the chip | Activ 33.8%, Metal1 to Metal5 14.1% to 30.9%, no fill | R31, `make l2-density` |
+| Cells | 62,000 | 48,716 synthesized, 50,452 placed | R34, sign-off |
+| Outline | 2,244,500 um2 (locked goal), 52% at 3:2 | 1,832.64 x 1,224.72 um (2,244,471 um2), 51.7% | R24 floorplan check, R34 sign-off |
+| Setup at slow, hold at fast, both modes | met | +0.603 ns and +7.688 ns at slow, +0.052 ns at fast (func, shift) | R34, sign-off |
+| Router markers, antenna nets, slew and load misses | 0 | 0, 0, 0 | R34, sign-off |
+| Clock-pin slew at typical | 150 ps | 106.0 ps | R34, sign-off |
+| Clock insertion delay at slow | 2.7 ns | 2.318 ns | R34, clock check |
+| Clock skew | 0.6 ns | 0.419 ns at slow, 0.272 typical, 0.193 fast | R34, clock check |
+| Port registers within | 0.1 ns | 0.097 ns at slow, 0.060 typical, 0.044 fast | R34, clock check |
+| Static IR drop | 3% | 0.160% on VDD (1.92 mV), 0.156% on VSS, at 42.1 mW | R34, sign-off |
+| Strict antenna deck | ratio 220 | 208.7 (three nets over 200, diodes at the two inputs of `l2/antenna_pins.txt`) | R34, `make antenna-strict` |
+| Liberty against extraction | 100 ps | 49 ps | R34, liberty-compare |
+| Two abutted copies, seam DRC of two and four copies | clean | clean, tag hop hold +0.408 ns at fast, no new marker | R34 |
+| Density | kit's minimums, judged on the chip | Activ 33.8%, Metal1 to Metal5 14.6% to 30.9%, no fill | R34, `make l2-density` |
 
-Closed for release 2.0: the segmented tag-band clock, which brought the
-skew at slow from 0.600 ns to 0.455 ns (R28); the diodes at the SRAM inputs
-over the strict deck's bar (R31); the sign-off with the release bars and
-the outline goal, `SIGNOFF PASS tsync_l2: 32 passed` on R31 at commit
-8d6512e, with the record 19 of 19; every own check, the strict antenna deck
-among them; the scan shift simulation; the density deck; the seam DRC of
-four copies; the hand-off package (`make l2-handoff`); and the review rows
-DR22 to DR34, each closed by a named run or left with its reason.
-`make signoff` at every level from a fresh clone of commit 8d6512e, with
-an empty build folder and the locked limits beside it, passed in 125
-minutes of wall time with the exit status 0, the two sequences side by
-side at eight threads each:
+Closed for release 2.0: the validity patch with its bench run at two
+lanes; the sign-off with the release bars and the outline goal,
+`SIGNOFF PASS tsync_l2: 32 passed` on R34 in the fresh clone below, with
+faults 2 of 2, mutants 96.7%, coverage 99.5% of lines and the record 19 of
+19; every own check, among them the strict antenna deck, the scan
+simulation of the final netlist and the four-state run of the two-lane
+copy; the density deck; the seam DRC of four copies; the hand-off package
+(`make l2-handoff`, 12 files); and the review rows DR22 to DR37, each
+closed by a named run or left with its reason.
+
+`make signoff` at every level from a fresh clone of commit 68bdd91, with
+an empty build folder and the locked limits beside it, ran the two
+sequences side by side at eight threads each, and printed:
 
     SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
     own checks: 0 failed, output in build/checks
@@ -216,13 +205,12 @@ side at eight threads each:
     own checks: 0 failed, output in build/checks_eco1
     SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
     own checks: 0 failed, output in build/checks_l2
-    make signoff: 125 min, passed
+    make signoff: 224 min, passed
 
-The clone's final DEF files of R20, R22 and R31 equal those of the build
+The clone's final DEF files of R20, R33 and R34 equal those of the build
 folder byte for byte, and `make eco1-frozen` found the committed
-exceptions up to date. Release 2.0 is commit 8d6512e; the commits after
-it change only the documents, the run records and the step times that
-`make test` prints (b986ec1).
+exceptions up to date. Releases 1.1 and 2.0 are commit 68bdd91; the
+commits after it change only the documents and the run records.
 
 Open for the derivative:
 - Its pin offsets differ from release 1.x's (DR26), so a row holds copies
@@ -234,8 +222,10 @@ Open for the derivative:
   with or without the grid's straps (R29, DR28).
 - The macro has no fill, and every metal reads under the kit's minimum
   density (Integration Notes, section 11.5).
-- The diode list is fixed from R28's strict deck. Two twiddle-table inputs
-  stand under the bar without a diode, because no site lies near their pins.
+- The diode list is fixed from R28's strict deck. On R34 three SRAM inputs
+  stand between 200 and 220 without a diode, and the two inputs of the
+  list keep theirs.
+- The port-branch spread at slow leaves 3 ps to its limit (0.097 ns).
 - The ECO and the derivative repeat exactly only at eight threads, and
   `flow/l2_clock_eco.tcl` repeats the repair stage's extraction procedure.
 
@@ -275,11 +265,13 @@ checks and internal-net checks of a fresh copy of the two-lane derivative.
 `.ci/run` installs the Python packages and calls it. The mutants and
 coverage of the two copies are left to their sign-off runs under
 `make signoff`, which run every check of the command. `.ci/run` on a
-clean clone of commit b986ec1 with an empty HOME, on an otherwise idle
-machine, passed "12 passed, 0 failed" in 19 minutes 49 seconds (27 minutes
-11 seconds before the move). Of that, the flow through placement took
-394 s, the three internal-net checks 136 s, 238 s and 221 s, and the
-function checks of release 1.0 91 s; `make test` prints each step's time.
+clean clone of commit 68bdd91 with an empty HOME passed "12 passed, 0
+failed" in 96 minutes, run at the lowest priority beside the fresh-clone
+sign-off of that commit. Of that, the flow through placement took 725 s,
+and the internal-net checks of the two copies 2,360 s and 2,150 s, each
+starved by the sign-off's jobs. On an otherwise idle machine, commit
+b986ec1 passed in 19 minutes 49 seconds; `make test` prints each step's
+time.
 
 | Check | `make test` (CI) | `make signoff` |
 |---|---|---|
@@ -289,6 +281,7 @@ function checks of release 1.0 91 s; `make test` prints each step's time.
 | Internal-net checks | 1.0, 1.1, 2.0 | 1.1, 2.0 (own checks) |
 | Flow through placement, floorplan check, early sign-off | 1.0 | full flow of every release |
 | Layout checks of the command, own checks | none | 1.0, 1.1, 2.0 |
+| Scan simulation of the final netlist, four-state run of the release's sources | none | 1.0, 1.1, 2.0 (own checks) |
 
 The flow stages are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check`, `make cts`, `make route` and `make eco`, each leaving a
@@ -317,13 +310,20 @@ and `make eco1-signoff`.
 with ABC before placing anything, so the ECO also needs `yosys-abc`.
 
 The project's own checks for what the sign-off tool does not measure are
-`make scan-sim` (shift, load, capture and unload through the four chains),
-`make xcheck` (four-state Icarus run from reset), `make clock-check`
-(insertion delay, skew, port-register spread and clock-path slew in both modes
-at every corner), `make hold-share`, `make topmetal2`, `make liberty-compare`,
+`make final-scan-sim` (shift, load, capture and unload through the four
+chains of the final netlist, with its tree, hold and repair buffers),
+`make release-xcheck` (four-state Icarus run from reset on the release's
+own sources and lane count), `make clock-check` (insertion delay, skew,
+port-register spread and clock-path slew in both modes at every corner),
+`make hold-share`, `make topmetal2`, `make liberty-compare`,
 `make abutment`, `make seam-drc` (the kit's main DRC rules across the seams
-of a row of abutted copies, against one copy alone) and `make ir-sources`,
-and `make own-checks` runs them all.
+of a row of abutted copies, against one copy alone) and `make ir-sources`
+(the committed IR feed points against those of the grid database; it fails
+on any difference, and `make ir-sources-write` or `make l2-ir-sources-write`
+writes the file afresh). `make own-checks` runs them all, so `make signoff`
+runs the scan simulation and the four-state run for every release.
+`make scan-sim` and `make xcheck` run the same scripts on the placed
+database and on the frozen RTL.
 Icarus 13 cannot read three of the FFT files, so `make xcheck` runs Icarus on
 the Yosys elaboration of the RTL. `make pin-order` writes
 `views/pin_order.csv`. The macro is one hardened level, so flat timing across a
@@ -356,40 +356,40 @@ routed macro, the scan simulation on the placement of R14 (which R20 uses),
 the hand-off package (`make handoff`), the sign-off with the release bars,
 and the seam DRC of two and four abutted copies of R20's GDS
 (run record "Seam DRC of abutted copies, on R20's GDS"). No row of `signoff/pending` concerns release 1.0.
+Release 1.0 keeps the three faults of DR35 to DR37 (Releases, section 1.3).
 
 Closed for release 1.1: the change in the specification and in Ports and
 Registers, its review (DR18 to DR21 of the design review), the patched model,
 bench and cases (eleven runs, coverage 99.1% of lines, mutants 29 of 30 and
 19 of 20, eight fault patches of the changed logic caught), CI on the patched
-copy, the functional patch proved equal to the resynthesized RTL, and the
-layout of R22 through GDS with its views (the LEF equals release 1.0's),
-signed off with the release bars, with its own checks, the frozen check and
-the ECO's bounds, the scan simulation, and `make signoff` passing for both
-releases from a fresh clone of the release commit 23f98b3.
+copy, the validity patch with its bench run (`+test=invalid`, failing on
+the RTL without it at both lane counts), the functional patch proved equal
+to the resynthesized RTL, and the layout of R33 through GDS with its views
+(release 1.0's pins with antenna areas), signed off with the release bars,
+with its own checks, the frozen check and the ECO's bounds, and the scan
+simulation of its final netlist.
 
 Open, and known weaknesses:
 
-- The ECO moved 268 cells of release 1.0 aside, by a few um each, to make
-  room for its new registers and the repair stage's buffers; the frozen
-  table lists each. Four new cells still stand over 20 um from their
-  targets after the repair stage's room pass, and 11 after the patch
-  stage's (largest 26.93 um).
+- The ECO moved 163 cells of release 1.0 aside, by a few um each, to make
+  room for its new cells and the repair stage's buffers; the frozen table
+  lists each.
 - `repair_antennas` crashes on the ECO's databases, so the ECO places its
   own diodes beside the gates (`flow/eco1_antennas.tcl`).
-- The ECO's stages repeat exactly at eight threads: a fresh clone of
-  commit 26110c4 rebuilt R20 (SIGNOFF PASS with the release bars) and then
-  the ECO, and its stage reports, frozen exceptions and final DEF equal
-  R22's (run record "R22", section 7). Other thread counts were not tried.
+- The ECO's stages repeat exactly at eight threads (run record "R22",
+  section 7, and the fresh clone of section "Release 2.0"). Other thread
+  counts were not tried.
 - One mutant survives in the sign-off draw, the FFT clock gate's enable stuck
   at 1. No port-level test can see it, and the sign-off bench may not reach
   inside the design, so the internal-net checks of `make internal-checks`
   catch it (and a lost reset on the offset-write pulse) instead. In the
   patched copy's draw the lost reset on the offset-write pulse survives too.
   The internal-net checks of the copy (`make eco1-internal-checks`, part of
-  `make eco1-own-checks`) passed all eleven runs in 6 minutes 29 seconds,
-  and `signoff run signoff/tsync_eco1.toml --only faults` passed 10 of 10
-  faults in 21 minutes, both mutants among them as `fft_gate_always_on` and
-  `offset_pulse_no_reset`.
+  `make eco1-own-checks`) catch both, and the sign-off's fault runs include
+  them as `fft_gate_always_on` and `offset_pulse_no_reset`. The three
+  mends of the validity patch have no fault patch among the sign-off's
+  faults, whose list is locked; the bench run `+test=invalid` fails on the
+  RTL without them.
 - In release 1.0 the repair stage's buffers at slew and load misses do not
   all stand where the stage puts them: in R20 the 18 such buffers were
   legalized 25 to 673 um from their drivers. The ECO's repair stage makes
@@ -400,7 +400,9 @@ Open, and known weaknesses:
   limit of 200. The help lets a ratio up to 220 stand; the net at 270.8
   into `u_fft/u_fft_bank1` (gate at x = 1,110.6 um, y = 947 um) does not,
   and no diode has been added for it (run records "R22", section 6, and
-  "Strict antenna check on R20's GDS"). The check fails on both.
+  "Strict antenna check on R20's GDS"). The check fails on both, and on R33
+  (`make antenna-strict BUILD_DIR=build/eco1` at commit 68bdd91) it marks
+  the same four nets at the same ratios.
 - The kit's density deck on the GDS of R20 and R22: Activ 34.2% (minimum
   35%), Metal1 to Metal5 18% to 32% (minimum 35%), TopMetal1 5.9% and
   TopMetal2 0% (minimum 25%). The macro carries no metal or active fill;
