@@ -80,8 +80,20 @@ cts: place
 route: cts
 	$(call stage,6_route,$(BUILD_DIR)/5_cts.odb flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl flow/route.tcl $(SDC_FUNC),ROUTE_% CTS_SLEW_MARGIN CTS_CAP_MARGIN CTS_HOLD_MARGIN,6_route.odb,$(OPENROAD) flow/route.tcl)
 
+# After the repair, each SRAM input of SRAM_DIODE_PINS gets a diode at its
+# pin (flow/sram_diodes.tcl), within SRAM_DIODE_REACH um: the rows keep
+# FLOORPLAN_KEEPOUT_PIN (10 um) free of cells in front of the SRAM pins,
+# so the nearest site lies just beyond it. The derivative sets the list
+# empty, since its clock ECO places its own, and its stage then has the
+# inputs, settings and command of the repair alone.
+export SRAM_DIODE_PINS  ?= flow/antenna_pins.txt
+export SRAM_DIODE_REACH ?= 15
+DIODE_STEP_FILES    = $(if $(SRAM_DIODE_PINS),flow/sram_diodes.tcl $(SRAM_DIODE_PINS))
+DIODE_STEP_SETTINGS = $(if $(SRAM_DIODE_PINS),SRAM_DIODE_%)
+REPAIR_RUN = $(if $(SRAM_DIODE_PINS),{ $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/sram_diodes.tcl; },$(OPENROAD) flow/eco.tcl)
+
 eco: route
-	$(call stage,6_eco,$(BUILD_DIR)/6_route.odb flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl flow/eco.tcl $(SDC_FUNC),ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE,6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,6_eco,$(BUILD_DIR)/6_route.odb flow/libraries.tcl $(RC_TCL) flow/figures.tcl flow/layers.tcl flow/eco.tcl $(DIODE_STEP_FILES) $(SDC_FUNC),ECO_% ROUTE_% PLACE_PADDING RCX_RULES FINAL_RC_SCALE $(DIODE_STEP_SETTINGS),6_eco.odb,$(REPAIR_RUN))
 
 final: eco
 	$(call stage,6_final,$(BUILD_DIR)/6_eco.odb flow/libraries.tcl flow/figures.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS RCX_RULES FINAL_%,6_final.odb,$(OPENROAD) flow/finish.tcl)
@@ -439,7 +451,7 @@ release-xcheck:
 
 # One line for each check. Its full output is kept in CHECK_DIR.
 OWN_CHECKS ?= clock-check hold-share topmetal2 liberty-compare abutment seam-drc ir-sources \
-              final-scan-sim release-xcheck
+              final-scan-sim release-xcheck antenna-strict
 
 own-checks:
 	@mkdir -p $(CHECK_DIR); failed=0; \

@@ -65,7 +65,7 @@ L2_VARS = LANES=2 RTL_FILES="$$(ls $(L2_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' 
           FLOORPLAN_DIE_WIDTH=$(L2_DIE_WIDTH) FLOORPLAN_DIE_HEIGHT=$(L2_DIE_HEIGHT) \
           FLOORPLAN_CHANNEL=$(L2_CHANNEL) FLOORPLAN_LANE_BAND=$(L2_LANE_BAND) FLOORPLAN_TAG_BAND=$(L2_TAG_BAND) \
           FLOORPLAN_PIN_TRACKS=$(L2_PIN_TRACKS) CTS_TAG_SEGMENTS=$(L2_TAG_SEGMENTS) \
-          FLOORPLAN_PIN_ORDER=$(L2_PIN_ORDER) SCAN_SIM_DIR=build/scan_sim_l2
+          FLOORPLAN_PIN_ORDER=$(L2_PIN_ORDER) SCAN_SIM_DIR=build/scan_sim_l2 SRAM_DIODE_PINS=
 
 # ------------------------------------------------------------------
 # Stages
@@ -138,7 +138,7 @@ l2-internal-checks:
 L2_SIGNOFF_DIR  ?= build/signoff/tsync_l2
 L2_SIGNOFF_ARGS ?=
 L2_IR_SOURCES    = flow/checks/ir_sources_l2.toml
-L2_OWN_CHECKS    = $(OWN_CHECKS) antenna-strict l2-internal-checks
+L2_OWN_CHECKS    = $(OWN_CHECKS) l2-internal-checks
 
 .PHONY: l2-signoff l2-own-checks l2-views-commit
 l2-signoff: l2-clock-views
