@@ -274,11 +274,13 @@ Table 1 lists the findings.
        into ``u_fft/u_fft_bank1`` at 270.8 because it leaves out a diode that
        only a higher metal joins.
      - medium
-     - The strict deck is an own check of the derivative
+     - The strict deck is an own check of every release
        (``make antenna-strict``), failing above a ratio of 220, and runs on
-       every new layout of it. The derivative's clock ECO places a diode at
+       every new layout. The derivative's clock ECO places a diode at
        each SRAM input of ``l2/antenna_pins.txt``, the inputs that the deck
-       marked over its bar on R28.
+       marked over its bar on R28. Release 1.x's repair stage places one
+       at each SRAM input of ``flow/antenna_pins.txt``, the input that the
+       deck marked over its bar on R20.
      - ``make antenna-strict`` on R20's GDS fails on the 270.8 net (run
        record "Strict antenna check on R20's GDS"). It passed on R25 and R27
        (highest ratio 202.1) and failed on R28 (244.9 and 220.1, a tie-low
@@ -286,7 +288,9 @@ Table 1 lists the findings.
        passed on R30 with four diodes and no marker, and on R31, which keeps
        the diodes of the two nets over the bar, with two twiddle inputs
        standing at 207.3 and 203.4 (run record "R28
-       to R31").
+       to R31"). It passed on R35, release 1.0 with a diode at the 270.8
+       net, with three SRAM inputs standing at 200.1 to 208.4 (run record
+       "R35 and R36").
    * - DR24
      - The tag band was sized at equal cell density, not from its routing
        demand. At 147.6 um its horizontal layers stood at 0.82 of capacity

@@ -15,11 +15,14 @@ edge of each copy, the power straps on TopMetal2, the tag router at the west
 end of the row, the tag receiver at the east end and the ring master at both
 ends.
 
-The figures in these notes come from run R20, the final routed macro, which
-was built with the flow of commit bdaee15 and has the outline and pins of the
-earlier runs. Its sign-off run meets setup and hold, and the items that
-remain open for integration are listed in section 9. Each measured figure
-names its run.
+The figures in these notes come from run R20, the routed macro that was
+built with the flow of commit bdaee15 and has the outline and pins of the
+earlier runs. Release 1.0 is now run R35: R20 with one antenna diode at an
+SRAM input, placed and routed by the flow of commit c522243. R35's LEF
+equals R20's, and the own checks on R35 gave R20's clock, hop-slack,
+Liberty and scan figures, so the tables keep R20's name. Its sign-off run
+meets setup and hold, and the items that remain open for integration are
+listed in section 9. Each measured figure names its run.
 
 
 1 Placement and pins
@@ -828,24 +831,28 @@ or whose totals must meet them without it.
 9 Open items
 ============
 
-The sign-off run of R20 meets setup at the slow corner (+0.377 ns) and hold
-at the fast corner (+0.047 ns), and ended SIGNOFF PASS. The project's own
+The sign-off runs of R20 and R35 meet setup at the slow corner (+0.377 ns)
+and hold at the fast corner (+0.047 ns), and ended SIGNOFF PASS. The project's own
 checks all passed, and ``signoff/pending`` is empty. The outline, the pins and the supply pins
 are fixed with the RTL, so no repair changes them. A new run would renew the
 Liberty models and Tables 4 to 6. Table 16 lists what remains open for
 integration.
 
-.. list-table:: Table 16. Open items of run R20
+.. list-table:: Table 16. Open items of runs R20 and R35
    :header-rows: 1
    :widths: 26 30 44
 
    * - Item
-     - State in R20
+     - State in R20 and R35
      - Effect on integration
    * - Strict antenna deck
-     - not run
-     - The chip's antenna check with the strict deck must cover the nets of
-       the macro.
+     - R20: the net into B_ADDR[7] of FFT bank 1 at 270.8 against the
+       kit's limit of 200. R35 has a diode at that pin and passes the
+       own check (bar 220); three SRAM inputs stand at 200.1, 208.1 and
+       208.4.
+     - Use R35, not R20. The chip's antenna check with the strict deck
+       must cover the nets of the macro, and the three nets over 200
+       stand in it.
    * - DRC of abutted copies
      - run on R20's GDS by ``make seam-drc`` with two and with four copies:
        no marker at a seam that one copy lacks
@@ -868,8 +875,8 @@ integration.
 10 Release 1.1
 ==============
 
-Release 1.1 is run R33, the ECO of the source masks and the validity
-patch on R20's database. Its outline, pins, pin order and LEF pins equal
+Release 1.1 is run R36, the ECO of the source masks and the validity
+patch on release 1.0's database (R35). Its outline, pins, pin order and LEF pins equal
 release 1.0's, and its LEF and Liberty models are in ``views/eco1/``.
 Sections 1 to 9 hold for it except where this section says otherwise.
 Beside the masks it mends three faults of release 1.0 (choshi-TSYNC
@@ -909,11 +916,11 @@ Table 17 gives the registers that changed. Software written for release
 
 The 12 mask registers are spliced into chain 2, between
 ``u_regs/write_data[23]`` and ``u_regs/write_data[20]``, both clk_core
-registers of the register file. Table 18 gives the chain lengths of R33.
+registers of the register file. Table 18 gives the chain lengths of R36.
 The longest chain now sets the load of the row at 3,108 shift cycles
 (155.4 us at 50 ns).
 
-.. list-table:: Table 18. Scan chains, run R33
+.. list-table:: Table 18. Scan chains, run R36
    :header-rows: 1
    :widths: 12 22 22 26 18
 
@@ -926,25 +933,25 @@ The longest chain now sets the load of the row at 3,108 shift cycles
      - 764
      - 2
      - 3,056
-     - R33
+     - R36
    * - 1
      - 765
      - 0
      - 3,060
-     - R33
+     - R36
    * - 2
      - 777
      - 2
      - 3,108
-     - R33
+     - R36
    * - 3
      - 765
      - 2
      - 3,060
-     - R33
+     - R36
 
 The scan simulation of the own checks (``make final-scan-sim`` in
-``make eco1-own-checks``) traced these chains on R33's final database and
+``make eco1-own-checks``) traced these chains on R36's final database and
 ended SCAN PASS: every chain shifts its bits out unchanged after its own
 length, three patterns with 1 in every synchronizer flop unload all 3,071
 bits as predicted, and a 0 in either core synchronizer stage resets all
@@ -957,9 +964,9 @@ registers), as section 5.2 describes.
 The new registers hang on two new leaves of six registers each, copies of
 neighbouring leaf buffers driven from those buffers' own input nets, so
 every leaf keeps eight sinks or fewer. Tables 19 and 20 give the latency
-and the hop slack of R33 in the form of Tables 4 and 6.
+and the hop slack of R36 in the form of Tables 4 and 6.
 
-.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R33, clock check (ns)
+.. list-table:: Table 19. clk_core and clk_ring inside one copy, run R36, clock check (ns)
    :header-rows: 1
    :widths: 14 18 14 24 16 14
 
@@ -970,25 +977,25 @@ and the hop slack of R33 in the form of Tables 4 and 6.
      - clk_ring insertion
      - Run
    * - slow
-     - 2.060
-     - 0.372
+     - 2.062
+     - 0.374
      - 1.806 to 1.850
-     - 1.478
-     - R33
+     - 1.479
+     - R36
    * - typical
-     - 1.329
-     - 0.263
+     - 1.331
+     - 0.265
      - 1.153 to 1.180
-     - 0.936
-     - R33
+     - 0.937
+     - R36
    * - fast
-     - 0.928
-     - 0.198
+     - 0.929
+     - 0.199
      - 0.791 to 0.817
-     - 0.644
-     - R33
+     - 0.645
+     - R36
 
-.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R33 (ns)
+.. list-table:: Table 20. Hop slack of two abutted copies, functional mode, run R36 (ns)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -999,23 +1006,23 @@ and the hop slack of R33 in the form of Tables 4 and 6.
      - Hold, fast
      - Run
    * - tag
-     - 5.369
-     - 0.854
-     - 7.262
-     - 0.290
-     - R33
+     - 5.353
+     - 0.912
+     - 7.257
+     - 0.307
+     - R36
    * - scan
      - 6.159
      - 1.549
      - 7.503
      - 0.621
-     - R33
+     - R36
    * - ring
      - 33.482
-     - 2.067
+     - 2.084
      - 37.392
-     - 0.737
-     - R33
+     - 0.745
+     - R36
 
 The insertion delays are the late arrivals with the 5% OCV derate, and the
 port-register spread is 0.043 ns at slow, within the specification's
@@ -1025,16 +1032,18 @@ port-register spread is 0.043 ns at slow, within the specification's
 ------------------------------
 
 The macro carries no metal or active fill, in release 1.0 as in 1.1. The
-kit's density deck on the GDS of R20 and R22 (not run on R33) read Activ at 34.2% (minimum
+kit's density deck on the GDS of R20 and R22 (not run on R35 or R36) read Activ at 34.2% (minimum
 35%), Metal1 to Metal5 at 18% to 32% (minimum 35%), TopMetal1 at 5.9% and
 TopMetal2 at 0% (minimum 25%), over the whole outline. The chip's fill
 must cover the macro's area.
 
-The kit's antenna deck with diodes left out of the count (the strict copy
-of the kit's deck) marks four nets into SRAM inputs, the same in R20, R22
-and R33, at cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against a
-limit of 200. The one at 270.8 enters ``u_fft/u_fft_bank1``. The sign-off
-command's antenna check passes these layouts.
+The kit's antenna deck with a driver or diode counted only from the metal
+that joins it (the strict copy of the kit's deck, ``make antenna-strict``)
+marks three nets into SRAM inputs in R35 and R36, at cumulative ratios of
+200.1, 208.1 and 208.4 against the kit's limit of 200; they stand under the
+check's bar of 220. R20, R22 and R33 also had the net into B_ADDR[7] of
+``u_fft/u_fft_bank1`` at 270.8, which has a diode at its pin from R35 on.
+The sign-off command's antenna check passes all these layouts.
 
 
 11 Release 2.0: two-lane derivative

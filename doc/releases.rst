@@ -9,10 +9,12 @@ choshi-TSYNC Releases
 1 Release 1.0
 =============
 
-Release 1.0 is the routed macro of run R20 with one butterfly lane, on IHP
-SG13G2 at 8.70 ns. It is commit 796ad06, whose flow, views and constraints
-are those of commit bdaee15. The commits between them change only the README,
-the documents and the run records. Each release is named by its commit, since
+Release 1.0 is the routed macro of run R35 with one butterfly lane, on IHP
+SG13G2 at 8.70 ns. It is commit c522243: the layout of R20 with a diode at
+the address input B_ADDR[7] of FFT bank 1, which the strict antenna deck
+marked on R20 (section 1.6). It was first released as R20, commit
+796ad06, whose flow, views and constraints are those of commit bdaee15.
+Each release is named by its commit, since
 the repository carries no tags. ``make signoff`` and
 ``make handoff`` rebuild the layout, the timing figures and the views from
 the RTL.
@@ -74,10 +76,14 @@ and section 1.4 gives the run from a fresh clone.
 - The repair stage's buffers at slew and load misses stand 25 to 673 um from
   their drivers, because the rows near many drivers are full. Every net met
   its limits once extracted again.
-- The strict antenna deck and the density rules were not run, and the macro
-  has no metal fill. The sign-off DRC checks the SRAMs as black boxes. A DRC
-  of abutted copies was not run for the release and has since passed on
-  R20's GDS with two and four copies (``make seam-drc``, run record "Seam
+- The strict antenna deck, an own check since commit c522243, passes R35
+  with three SRAM inputs standing at 200.1, 208.1 and 208.4, under its bar
+  of 220 and over the kit's limit of 200, without a diode.
+- The density rules were run on R20, not on R35, and the macro has no
+  metal fill. The sign-off DRC checks the SRAMs as black boxes. A DRC
+  of abutted copies passed on
+  R20's GDS with two and four copies and on R35's with two
+  (``make seam-drc``, run record "Seam
   DRC of abutted copies, on R20's GDS").
 - The locked limits plan 62,000 cells, twice the specification's size of about
   31,000 standard cells, so the size check does not hold the design to it.
@@ -95,7 +101,7 @@ software that drives a copy of release 1.0 must allow for them:
 - A loss count written below the current invalid count ends tracking only
   after the 4-bit invalid count wraps round to it.
 
-The LEF of the release commit has no antenna areas on its pins. The LEF
+The LEF of commit 796ad06 has no antenna areas on its pins. The LEF
 that ``make lef`` writes from the same layout at later commits, and the one
 in ``views/``, carry them (choshi-TSYNC Integration Notes, section 1.1).
 
@@ -139,21 +145,40 @@ together.
 From release 1.1 on, ``make signoff`` runs the command with ``--release``,
 and a release is made from that verdict.
 
+1.6 The antenna fault of R20 and R35
+------------------------------------
+
+On R20's GDS the strict antenna deck, which counts a driver or diode only
+from the metal that joins it, marks the net into ``u_fft/u_fft_bank1``
+pin B_ADDR[7] at 270.8 on Metal4 against the kit's limit of 200. Its
+driver stands 505 um away and is joined only through Metal5. The sign-off
+command's antenna check and the kit's own deck pass it. A copy of R20
+(commit 796ad06) carries that fault.
+
+R35 adds an ``sg13g2_antennanp`` at that pin in the repair stage
+(``flow/sram_diodes.tcl``, with the list ``flow/antenna_pins.txt``),
+10.63 um from it, and routes that one net again. Setup (+0.377 ns),
+hold (+0.047 ns), the clock figures and the LEF are those of R20; the
+Liberty area grows by 0.125 um2. The strict deck passes R35 with a
+highest ratio of 208.4. ``make signoff-tsync`` at commit c522243 ended
+``SIGNOFF PASS tsync: 32 passed``, and the ten own checks passed, the
+strict deck among them (run record "R35 and R36").
+
 
 2 Release 1.1
 =============
 
 Release 1.1 adds source masks to release 1.0 as a functional ECO on the
-routed database of R20. SOURCE gains a 6-bit local and a 6-bit remote mask,
+routed database of release 1.0 (R35). SOURCE gains a 6-bit local and a 6-bit remote mask,
 reset to all ones, a tag matches a source when ``((source ^ id) & mask)``
 is 0, and ID reads 0x54530101 (Ports and Registers, section 4.2). It also
 mends the three faults of section 1.3: a window with an empty histogram is
 never valid, STATUS.locked follows the last accepted result, and tracking
 ends when the invalid count reaches or passes the loss count. With the
 masks at their reset value the macro behaves as release 1.0 apart from
-those mends. Its layout is run R33, built by the flow of commit 68bdd91
-(section 2.4). R21 and R22 laid out the source masks alone, and R32 the
-same patches as R33 (section 2.5).
+those mends. Its layout is run R36, built by the flow of commit c522243
+(section 2.4). R21 and R22 laid out the source masks alone on R20, and
+R32 and R33 the same patches as R36 on R20 (section 2.5).
 
 2.1 How the ECO is built
 ------------------------
@@ -161,9 +186,9 @@ same patches as R33 (section 2.5).
 The RTL, bench, model and case changes are two patches,
 ``eco/source_masks.patch`` and ``eco/validity_and_lock.patch``, which
 ``make eco1-source`` applies in that order to a copy of the frozen sources
-in ``build/eco1/src``. The scripts and RTL of release 1.0 are unchanged, so
-``make`` still rebuilds R20. The ECO then runs as scripted stages on R20's
-final database:
+in ``build/eco1/src``. The RTL of release 1.0 is unchanged, so
+``make`` still rebuilds release 1.0. The ECO then runs as scripted stages
+on release 1.0's final database:
 
 .. list-table:: Table 2. ECO stages
    :header-rows: 1
@@ -174,7 +199,7 @@ final database:
    * - ``make eco1-synth``
      - the release 1.0 synthesis script on the patched RTL
    * - ``make eco1-patch``
-     - the functional patch against R20, placement of the new cells with
+     - the functional patch against release 1.0, placement of the new cells with
        the others held and room made beside them, clock leaves, scan
        splice, repair on placement, incremental route and antenna diodes
        (``flow/eco1.tcl``, ``flow/eco1_room.tcl``)
@@ -213,51 +238,52 @@ are swept.
 2.2 Frozen figures
 ------------------
 
-The frozen table of ``signoff/tsync_eco1.toml`` starts at R20's final
-database and keeps the ports, pins, pin order, outline, placement and clock
+The frozen table of ``signoff/tsync_eco1.toml`` starts at release 1.0's
+final database and keeps the ports, pins, pin order, outline, placement and clock
 tree. Its exceptions are written by ``make eco1-frozen`` into
 ``signoff/tsync_eco1_frozen.toml``: the 12 new registers and 2 new leaf
 buffers of the clock tree, the cells that the sweep and the repair stage
 removed, and the logic cells that stepped aside for the new cells or the
-repair stage's buffers. The frozen check of the sign-off run on R33 passed
-all seven items with these figures: 371 cells added, 146 removed, 17
-resized, 163 moved and 1,484 nets routed again.
+repair stage's buffers. The frozen check of the sign-off run on R36 passed
+all seven items with these figures: 371 cells added, 146 removed, 16
+resized, 159 moved and 1,474 nets routed again. The diode of release 1.0
+and its wire are kept as they are.
 
 The ECO's own bounds are 410 cells added, 310 moved and 1,850 nets routed
 again, derived for the source masks from a trial of their stages before
-R22 ran (run record of R22, section 3). R33 is within all three. Of the
+R22 ran (run record of R22, section 3). R36 is within all three. Of the
 371 cells added, 272 are the patch's (12 of them registers), 2 the leaf
 buffers, and 97 buffers and delay cells of the repairs on placement and on
-the extracted wires. A count of the final database against R20 without
-fill gives 384 new cells, 13 more than the figure, which matches the 13
-antenna diodes of the patch and repair stages.
+the extracted wires. On R33, a count of the final database against R20
+without fill gave 384 new cells, 13 more than the figure, which matches the
+13 antenna diodes of the patch and repair stages; R36 was not counted.
 
 2.3 What its sign-off covers
 ----------------------------
 
-``make eco1-frozen`` built R33 with the flow of commit 68bdd91, at eight
+``make eco1-frozen`` built R36 with the flow of commit c522243, at eight
 threads. A sign-off run with ``--record`` on it wrote the ECO's figures to
-``runs/signoff.csv``: setup +0.189 ns at slow, hold +0.057 ns at fast,
-35.3 mW. ``make eco1-signoff`` runs the sign-off command with ``--release``
-on R33 in both modes at the slow, typical and fast corners and then the own
+``runs/signoff.csv``: setup +0.161 ns at slow, hold +0.059 ns at fast,
+35.26 mW. ``make eco1-signoff`` runs the sign-off command with ``--release``
+on R36 in both modes at the slow, typical and fast corners and then the own
 checks on its database, among them the scan simulation of the final
 netlist and the four-state run of the patched copy.
 
-In the fresh clone of section 2.4 it ended::
+At commit c522243 in the build folder it ended::
 
     SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
 
-Every check passed: setup (+0.189 ns at slow, +8.083 ns in shift mode)
-and hold (+0.057 ns at fast, shift mode; +0.066 ns functional), slew, load
+Every check passed: setup (+0.161 ns at slow, recovery +8.083 ns in shift
+mode) and hold (+0.059 ns at fast in both modes), slew, load
 and fanout, clocks, DRC, LVS, antennas, routing, IR drop (0.195%, 2.34 mV,
-at 35.3 mW), the equivalence with the resynthesized RTL, the comparison
+at 35.26 mW), the equivalence with the resynthesized RTL, the comparison
 with the RTL, gate-level simulation, the bench of the patched copy (16
 runs, ``+test=invalid`` among them), mutants (96.7%) and coverage (99.1%
 of lines), crossings, the ten faults, the rebuilt views, the frozen table,
 the ECO's bounds and the record 21 of 21. The sign-off DRC reads the SRAMs
 as black boxes; the seam DRC reads their layouts. Density and the strict
-antenna deck are outside the sign-off (choshi-TSYNC Integration Notes,
-section 10.4).
+antenna deck are outside the sign-off; the strict deck is an own check
+(choshi-TSYNC Integration Notes, section 10.4).
 
 Two mutants survive the copy's mutant draw: the FFT clock gate's enable
 stuck at 1 and the lost reset on the offset-write pulse. No port shows
@@ -268,23 +294,23 @@ part of ``make eco1-own-checks``) catch both, and both are faults of
 2.4 Release commit and fresh clone
 -----------------------------------
 
-Release 1.1 is commit 68bdd91, R33 with its flow, frozen exceptions, views
+Release 1.1 is commit c522243, R36 with its flow, frozen exceptions, views
 and record. The commits after it change only the documents and the run
-records. A fresh clone of 68bdd91 with an empty build folder and the locked
-limits beside it ran ``make signoff`` at eight threads, release 1.0 and
-its ECO in one sequence and release 2.0 beside it, and printed::
+records.
+
+A fresh clone of c522243 with an empty build folder and the locked limits
+beside it ran ``make signoff-1x`` at eight threads, release 1.0 and its
+ECO in one sequence, in 152 minutes, and printed::
 
     SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
     own checks: 0 failed, output in build/checks
     SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
     own checks: 0 failed, output in build/checks_eco1
-    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
-    own checks: 0 failed, output in build/checks_l2
-    make signoff: 224 min, passed
 
-It rebuilt R20 from the RTL and the ECO on it, and ``make eco1-frozen``
-found the committed exceptions up to date. The clone's final DEF files of
-R20, R33 and R34 equal those of the build folder byte for byte.
+It rebuilt R35 from the RTL and R36 on it, with final DEF files equal to
+the build folder's byte for byte, and ``make eco1-frozen`` found the
+committed exceptions up to date. The sequence of release 2.0 was not run
+there (section 3.4).
 
 2.5 Earlier layouts
 -------------------
@@ -305,7 +331,24 @@ signed both off with ``make signoff`` in 1 hour 53 minutes. That commit
 still rebuilds R22.
 
 R32 laid the same patches as R33 with the new netlist's buffers copied.
-It added 434 cells against the bound of 410 and was not signed off. The
+It added 434 cells against the bound of 410 and was not signed off.
+
+R33 laid the patches of R36 on R20 with the flow of commit 68bdd91 and was
+release 1.1 until the diode of release 1.0. Its GDS carries R20's net at
+270.8 in the strict antenna deck. A fresh clone of 68bdd91 with an empty
+build folder and the locked limits beside it ran ``make signoff`` at eight
+threads and printed::
+
+    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks
+    SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
+    own checks: 0 failed, output in build/checks_eco1
+    SIGNOFF PASS tsync_l2: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks_l2
+    make signoff: 224 min, passed
+
+Its setup was +0.189 ns at slow and hold +0.057 ns at fast, with 371
+cells added, 163 moved and 1,484 nets routed again. The
 causes and figures of R21, R22 and R32 are in their run records.
 
 
@@ -418,7 +461,11 @@ seams. The density deck read the figures of Integration Notes, section
 ----------------------------------
 
 Release 2.0 is commit 68bdd91, R34 with its flow, diode list, views and
-record, signed off in the fresh clone of section 2.4.
+record, signed off in the fresh clone of 68bdd91 (section 2.5). Commit
+c522243 leaves the inputs and settings of its stages as they were: its
+repair stage is given an empty SRAM diode list, and its own checks are the
+same ten and the copy's internal-net checks. R34 was not built again at
+c522243.
 
 Release 2.0 was first R31 at commit 8d6512e, signed off there with
 ``SIGNOFF PASS tsync_l2: 32 passed`` and rebuilt from a fresh clone of

@@ -1724,6 +1724,13 @@ Each SRAM has a keep-out of 10 um on its pin edge and 20 um on its other
 edges. Between the two banks of each FFT row a channel of at least 40 um is
 left open. The clock trunk and the loader data pass through these channels.
 
+An SRAM input whose net the strict antenna deck marks over a cumulative
+ratio of 220 gets an ``sg13g2_antennanp`` at its pin, in the first row
+beyond the keep-out and within 15 um of the pin, so that its gate meets
+diffusion on a low metal (section 15.5 gives the cause). Release 1.x lists
+these inputs in ``flow/antenna_pins.txt`` and places the diodes after the
+repair stage; only their nets are routed again.
+
 12.4 Pins
 ---------
 
@@ -2144,7 +2151,7 @@ stages then run on the result.
 The same stage places an ``sg13g2_antennanp`` at each SRAM input listed
 in ``l2/antenna_pins.txt`` and routes its net again. The kit's antenna
 deck counts a diode that only a higher metal joins, and the strict copy of
-it, an own check of the derivative, does not. Where the placer leaves a
+it, an own check of every release, does not. Where the placer leaves a
 tie cell or driver hundreds of um from an SRAM input, the net can climb to
 Metal4 or Metal5 before it meets any diffusion, and the SRAM gate then
 carries the cumulative ratio of every lower layer. A diode at the pin is

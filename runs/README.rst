@@ -352,6 +352,25 @@ router's markers.
      - 0 (routing stage)
      - 0
      - 689,871
+   * - R35
+     - 2026-12-28
+     - release 1.0: R20 with a diode at FFT bank 1's B_ADDR[7], through
+       GDS and sign-off
+     - +0.377
+     - 0.000
+     - +0.175 (fast +0.047)
+     - n/a (incremental route)
+     - 0
+     - 507,085
+   * - R36
+     - 2026-12-28
+     - release 1.1 ECO on R35, through GDS and sign-off
+     - +0.161
+     - 0.000
+     - +0.174 (fast +0.059)
+     - n/a (incremental route)
+     - 0
+     - 510,249
 
 The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r4_one_lane_placement.rst``, ``r5_r6_tree_and_global_route.rst``,
@@ -362,7 +381,8 @@ The records are ``r1_synthesis.rst``, ``r2_r3_channel.rst``,
 ``r23_r24_l2_placement.rst``, ``r25_l2_first_pass.rst``,
 ``r26_r27_l2_clock.rst`` and ``r28_r31_l2_release.rst``. Both releases
 were laid out again with the validity patch in
-``r32_r34_result_validity.rst``.
+``r32_r34_result_validity.rst``, and releases 1.0 and 1.1 with a diode at
+an SRAM input in ``r35_r36_sram_diode.rst``.
 ``seam_drc.rst`` records the seam DRC of R20's GDS, and
 ``antenna_strict.rst`` the strict antenna deck on the GDS of R20 and R22.
 The sign-off command's recorded figures are in ``signoff.csv``.

@@ -59,7 +59,7 @@ The four nets are listed in the following table.
      - Ratio there
      - Highest ratio
      - Verdict
-   * - ``u_fft/u_fft_bank1/u_macro`` B_ADDR<7>
+   * - ``u_fft/u_fft_bank1/u_macro`` B_ADDR<7> (diode in R35)
      - Metal3
      - 248.3
      - 270.8
@@ -80,8 +80,8 @@ The four nets are listed in the following table.
      - 200.1
      - stands
 
-No diode has been added for the B_ADDR<7> net, so the check fails on R20
-as expected.
+R20 has no diode on the B_ADDR<7> net, so the check fails on R20. R35
+adds one (section 3).
 
 2. Result on R22
 ================
@@ -92,7 +92,20 @@ markers, ratios and SRAM pins as on R20::
 
     make antenna-strict CHECK_DIR=build/checks_antenna_r22 FINAL_GDS=build/eco1/6_final.gds DESIGN=tsync
 
-3. Failures of the check itself
+3. Result on R35 and R36
+========================
+
+R35 is R20 with a diode at the pin B_ADDR<7> of FFT bank 1, and R36 the
+ECO of release 1.1 on R35 (run record "R35 and R36"). On R35's GDS the
+check passed with 26 markers on the other three nets, at the ratios of
+Table 1 (208.4, 208.1 and 200.1), in 527 s of deck time at four threads::
+
+    make antenna-strict CHECK_DIR=build/checks_antenna_r35
+
+On R36's GDS, as the own check of ``make eco1-signoff``, it passed with the
+same 26 markers on the same three nets (631 s in the deck).
+
+4. Failures of the check itself
 ===============================
 
 The check's failure paths were run with a stand-in for klayout that

@@ -13,15 +13,18 @@ masks and mends the result validity, STATUS.locked and the loss count as an
 ECO, and release 2.0 is a two-lane derivative with the same function on a
 larger outline (sections below).
 
-![Routed macro, one lane (run R20)](runs/final_routed.png)
+![Routed macro, one lane (run R35)](runs/final_routed.png)
 
 ## Targets and results
 
 The specification's targets against what the runs measured. A run name points
 to its record in `runs/`, and each figure names the commit whose flow made it.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns of setup
-uncertainty unless a corner is named. R20 was built by the flow of commit
-bdaee15 and signed off there.
+uncertainty unless a corner is named. R35 is the layout of release 1.0:
+the stages of R20, built by the flow of commit bdaee15, through the repair,
+and then a diode at one SRAM input, placed by the flow of commit c522243
+(run record "R35 and R36"). The placement, tree and routing figures are
+R20's, and the others were measured on R35 at commit c522243.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -30,20 +33,21 @@ bdaee15 and signed off there.
 | Binner drops at one matched tag every two cycles | 0 | 0 | bench workload, bdaee15 |
 | Outline | 1,882,300 um2 | 1,676.64 x 1,122.66 um (1,882,276 um2) | R20, bdaee15 |
 | Starting utilization | 52% | 51.6% | R20 floorplan, bdaee15 |
-| Setup at slow, routed and extracted, both modes | met | +0.377 ns | R20, sign-off, bdaee15 |
-| Hold at fast, both modes | met | +0.047 ns | R20, sign-off, bdaee15 |
-| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | met | R20, sign-off, bdaee15 |
-| Clock insertion delay at slow | 2.7 ns | 2.061 ns, late with the 5% OCV derate | R20, clock check, bdaee15 |
-| Clock skew | 0.6 ns | 0.373 ns (0.258 typical, 0.177 fast) | R20, clock check, bdaee15 |
-| Port registers within | 0.1 ns | 0.048 ns (0.031 typical, 0.028 fast) | R20, clock check, bdaee15 |
-| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner, worst 0.233 ns | R20, clock check, bdaee15 |
-| Hold buffers | under 8% of cell area | 1.89% | R20, hold-share, bdaee15 |
+| Setup at slow, routed and extracted, both modes | met | +0.377 ns | R35, sign-off, c522243 |
+| Hold at fast, both modes | met | +0.047 ns | R35, sign-off, c522243 |
+| Slew, capacitance, fanout | Liberty, SDC (1.0 ns), fanout 8 | met | R35, sign-off, c522243 |
+| Clock insertion delay at slow | 2.7 ns | 2.061 ns, late with the 5% OCV derate | R35, clock check, c522243 |
+| Clock skew | 0.6 ns | 0.373 ns (0.258 typical, 0.177 fast) | R35, clock check, c522243 |
+| Port registers within | 0.1 ns | 0.048 ns (0.031 typical, 0.028 fast) | R35, clock check, c522243 |
+| Clock-path slew against the SDC's 1.0 ns | every pin | met in both modes at every corner, worst 0.233 ns | R35, clock check, c522243 |
+| Hold buffers | under 8% of cell area | 1.89% | R35, hold-share, c522243 |
 | Global-route overflow, router markers, antenna nets | 0 | 29 (cleared by the detailed router), 0, 0 | R20, bdaee15 |
-| Static IR drop per rail | 3% (0.5% the macro's share) | 0.19% on VDD, 0.19% on VSS (35.0 mW) | R20, sign-off, bdaee15 |
-| Liberty models against extracted timing | 100 ps | worst 58 ps, at slow | R20, liberty-compare, bdaee15 |
-| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.308 ns at fast | R20, abutment, bdaee15 |
+| Static IR drop per rail | 3% (0.5% the macro's share) | 0.195% on VDD, 0.191% on VSS (35.0 mW) | R35, sign-off, c522243 |
+| Liberty models against extracted timing | 100 ps | worst 58 ps, at slow | R35, liberty-compare, c522243 |
+| Two abutted copies at slow and fast, both modes | clean | clean, tag hop hold +0.308 ns at fast | R35, abutment, c522243 |
+| Strict antenna deck (kit's limit 200) | ratio 220 | 208.4 (three nets over 200, a diode at the input of `flow/antenna_pins.txt`) | R35, `make antenna-strict`, c522243 |
 
-The figures of R20 rest on parasitics extracted with the platform's nominal
+The figures of R20 and R35 rest on parasitics extracted with the platform's nominal
 rules and scaled by 1.12 and 0.88 for the slow and fast corners in the flow,
 and on the kit's own extraction in sign-off.
 
@@ -62,7 +66,7 @@ the ECO of release 1.1 on its database run in one sequence
 `build/signoff_logs/`. The target prints every verdict line at the end and
 passes only when all three releases pass with nothing open.
 
-On R20 the command passed every check in both modes at every corner: setup,
+On R20, at commit bdaee15, the command passed every check in both modes at every corner: setup,
 hold, electrical, clocks, DRC, LVS, antenna, routing, IR drop, gate-level
 simulation, equivalence, the comparison with the RTL, crossings, the rebuilt
 views, the project's faults and the record of `runs/signoff.csv`, which a run
@@ -75,8 +79,13 @@ clone had no locked limits beside it). `make handoff` then wrote the package
 of 12 files. The run records in `runs/`
 give the causes and figures of R17 to R20.
 
-Release 1.0 is the signed-off R20, commit 796ad06 (choshi-TSYNC Releases,
-section 1). Its sign-off with the release bars (`--release`, which adds the
+Release 1.0 is R35 with the flow of commit c522243 (choshi-TSYNC
+Releases, section 1). `make signoff-tsync` at that commit ended
+`SIGNOFF PASS tsync: 32 passed` with the record 21 of 21, and all ten own
+checks passed, the strict antenna deck among them. It was first released
+as R20 at commit 796ad06, whose GDS breaks the kit's antenna rule on the
+net into B_ADDR[7] of FFT bank 1 (run record "R35 and R36"). R20's sign-off
+with the release bars (`--release`, which adds the
 release fault `liberty_arc_moved`) ran on the build of R20 at commit a8e27d5
 and ended `SIGNOFF PASS tsync: 32 passed` in 12 minutes, and again at commit
 6499499 with the seam fault added (10 faults of 10) and all seven own checks
@@ -91,17 +100,18 @@ channels (Ports and Registers, section 4.2). It also mends three faults of
 release 1.0's RTL: a window with an empty local or remote histogram is never
 valid, STATUS.locked follows the last accepted result, and tracking ends
 when the invalid count reaches or passes the loss count (Design Review,
-DR35 to DR37). It is built as a functional ECO on R20's routed database.
-The frozen RTL and the release 1.0 scripts are unchanged, so `make` still
-rebuilds R20. The RTL, bench, model and case changes are two patches,
+DR35 to DR37). It is built as a functional ECO on the routed database of
+release 1.0 (R35). The frozen RTL is unchanged, so `make` still
+rebuilds release 1.0. The RTL, bench, model and case changes are two patches,
 `eco/source_masks.patch` and `eco/validity_and_lock.patch`, which
 `make eco1-source` applies in that order to a copy in `build/eco1/src`.
 The ECO's sign-off configuration is `signoff/tsync_eco1.toml`, with the
 locked limits of `signoff/tsync_eco1.limits.toml`, a `[frozen]` table that
-starts at R20's final database, and its own bounds on the cells added and
+starts at release 1.0's final database, and its own bounds on the cells added and
 moved and the nets routed again.
 
-Its layout is run R33, built by `make eco1-frozen` (run record "R32 to
+Its layout is run R36, built by `make eco1-frozen` at commit c522243 on
+R35 (run record "R35 and R36"), with the patch of R33 (run record "R32 to
 R34"). The patch stage finds the points where each change enters the
 logic: for the source masks, nets that equal an old net with the new
 registers held at reset, and for the changes that add no register, new
@@ -110,25 +120,28 @@ inputs equal to the resynthesized RTL with ABC and copies no buffer of the
 new netlist. R32, the same patch with the buffers copied, added 434 cells
 against the bound of 410. The layout picture is `runs/eco1_routed.png`.
 
-| Item | Figure, run R33 |
+| Item | Figure, run R36 |
 |---|---|
 | RTL patches | source masks (21 lines in four files), validity and lock (three files) |
 | Rectification points, register inputs given their cones | 26, 0 |
 | Cells added by the patch, removed by the sweep | 272 (12 scan registers), 146 |
 | Clock | two new leaves of 6 registers, copies of neighbouring leaf buffers |
 | Scan | the 12 registers spliced into chain 2, now 777 registers |
-| Nets routed again by the patch, router markers, antenna diodes | 865, 0, 12 |
+| Nets routed again by the patch, router markers, antenna diodes | 865, 0, 13 |
 | Repair stage | 1 round, 10 buffers at rule misses |
-| Setup at slow, flow report | -2.069 ns routed and extracted, +0.189 ns after repair |
-| Hold at fast, flow report | +0.066 ns |
-| Setup at slow, hold at fast, both modes, sign-off | +0.189 ns; +0.057 ns (shift mode; +0.066 ns functional) |
+| Setup at slow, flow report | -2.098 ns routed and extracted, +0.161 ns after repair |
+| Hold at fast, flow report | +0.059 ns |
+| Setup at slow, hold at fast, both modes, sign-off | +0.161 ns; +0.059 ns in both modes |
 | Slew, capacitance, fanout, sign-off | met |
 | Static IR drop, power, sign-off | 0.195% (2.34 mV), 35.3 mW |
-| Frozen check: cells added, removed, resized, moved; nets routed again | 371, 146, 17, 163; 1,484 (bounds 410 added, 310 moved, 1,850 routed) |
+| Frozen check: cells added, removed, resized, moved; nets routed again | 371, 146, 16, 159; 1,474 (bounds 410 added, 310 moved, 1,850 routed) |
+| Strict antenna deck (kit's limit 200) | 208.4 on three nets, none over the bar of 220 |
 | LEF | release 1.0's pins, with antenna areas |
 
-R22, the layout of release 1.1 before the mend, was signed off at commit
-23f98b3 (Releases, section 2.4). That commit still rebuilds it; the
+R33, the same ECO on R20, was release 1.1 at commit 68bdd91 and carries
+R20's net at 270.8 in the strict antenna deck. R22, the layout of release
+1.1 before the mend, was signed off at commit
+23f98b3 (Releases, section 2.5). That commit still rebuilds it; the
 patch stage here no longer gives the same database, because it copies no
 buffer and finds points of changes without new registers.
 
@@ -150,8 +163,8 @@ diode ECO then works on the repaired database in `build/tsync_l2_clock/`
 (`make l2-clock-eco`, `l2-clock-gds`, `l2-clock-views`): it resizes leaf
 drivers whose clock pins exceed 0.17 ns of slew at slow, and places a
 diode at each SRAM input of `l2/antenna_pins.txt`. `make l2-signoff` runs the sign-off command with
-the release bars and the own checks (`make l2-own-checks`, which add the
-strict antenna deck and the copy's internal-net checks) on its result.
+the release bars and the own checks (`make l2-own-checks`, which add the copy's internal-net
+checks) on its result.
 `make l2-scan-sim` runs the scan simulation on the placed database; the
 own checks run it on the final one.
 `make l2-density` runs the kit's density deck, and `make l2-handoff`
@@ -209,8 +222,11 @@ sequences side by side at eight threads each, and printed:
 
 The clone's final DEF files of R20, R33 and R34 equal those of the build
 folder byte for byte, and `make eco1-frozen` found the committed
-exceptions up to date. Releases 1.1 and 2.0 are commit 68bdd91; the
-commits after it change only the documents and the run records.
+exceptions up to date. Release 2.0 is commit 68bdd91. Commit c522243
+added the SRAM input diode of release 1.x and leaves the derivative's stage
+inputs and settings as they were; R34 was not built again at that commit.
+Releases 1.0 and 1.1 are commit c522243 (section "Sign-off of releases
+1.0 and 1.1 at commit c522243" below).
 
 Open for the derivative:
 - Its pin offsets differ from release 1.x's (DR26), so a row holds copies
@@ -228,6 +244,32 @@ Open for the derivative:
 - The port-branch spread at slow leaves 3 ps to its limit (0.097 ns).
 - The ECO and the derivative repeat exactly only at eight threads, and
   `flow/l2_clock_eco.tcl` repeats the repair stage's extraction procedure.
+
+## Sign-off of releases 1.0 and 1.1 at commit c522243
+
+The strict antenna deck marked the net into B_ADDR[7] of FFT bank 1 at a
+cumulative ratio of 270.8 against the kit's limit of 200 on R20 and R33,
+which the sign-off command does not see. At commit c522243 release 1.0's
+repair stage places a diode at that pin (`flow/antenna_pins.txt`,
+`flow/sram_diodes.tcl`), and the strict deck is an own check of every
+release. R35 is release 1.0 with the diode, and R36 the ECO of release
+1.1 on R35 (run record "R35 and R36").
+
+In the build folder, at commit c522243 and eight threads:
+
+    SIGNOFF PASS tsync: 32 passed; not applicable: frozen, levels
+    own checks: 0 failed, output in build/checks
+    SIGNOFF PASS tsync_eco1: 33 passed; not applicable: levels
+    own checks: 0 failed, output in build/checks_eco1
+
+`.ci/run` on a clean clone of c522243 with an empty HOME ended
+"12 passed, 0 failed" in 52 minutes, beside the sign-off runs.
+
+A fresh clone of c522243 with an empty build folder and the locked limits
+beside it ran `make signoff-1x` in 152 minutes and printed the same four
+lines. Its final DEF files of R35 and R36 equal the build folder's byte
+for byte, and `make eco1-frozen` found the committed exceptions up to
+date. `make l2-signoff` was not run at c522243.
 
 ## RTL freeze
 
@@ -293,7 +335,9 @@ routing and repair stages estimate wires with the project's own values
 repairs on the global route and stops before detailed routing while global
 routing overflows far or setup is far from met. The eco stage extracts the
 routed macro and repairs it in up to two rounds, each followed by an
-incremental detailed route. `make final` and `make gds` fill, extract and
+incremental detailed route, and then places a diode at each SRAM input of
+`flow/antenna_pins.txt` and routes those nets again
+(`flow/sram_diodes.tcl`; the derivative leaves the list empty). `make final` and `make gds` fill, extract and
 stream the layout, and `make views` writes the LEF, the three Liberty models
 (one session each), the netlist, SPEF and SDC. `make handoff` packs them with
 the GDS and the pin order into `build/tsync/handoff/` with a manifest, and
@@ -317,7 +361,9 @@ own sources and lane count), `make clock-check` (insertion delay, skew,
 port-register spread and clock-path slew in both modes at every corner),
 `make hold-share`, `make topmetal2`, `make liberty-compare`,
 `make abutment`, `make seam-drc` (the kit's main DRC rules across the seams
-of a row of abutted copies, against one copy alone) and `make ir-sources`
+of a row of abutted copies, against one copy alone), `make antenna-strict`
+(the kit's antenna deck with a driver or diode counted only from the metal
+that joins it, failing above a ratio of 220) and `make ir-sources`
 (the committed IR feed points against those of the grid database; it fails
 on any difference, and `make ir-sources-write` or `make l2-ir-sources-write`
 writes the file afresh). `make own-checks` runs them all, so `make signoff`
@@ -349,8 +395,8 @@ section above. This section covers releases 1.0 and 1.1.
 Closed for release 1.0: the full-size RTL and its freeze, the bit-exact
 model, the testbench (nine runs, mutants 29 of 30 and 20 of 20, coverage of
 90% or better, run in CI) and the internal-net checks, the constraints, the
-frozen outline and pin order, the routed and filled macro of R20 with its GDS
-and views, setup and hold in both modes, slew, load and fanout, the clock
+frozen outline and pin order, the routed and filled macro of R35 (R20 with
+one SRAM input diode) with its GDS and views, the strict antenna deck, setup and hold in both modes, slew, load and fanout, the clock
 insertion delay, skew and port-register spread, the repair stage on the
 routed macro, the scan simulation on the placement of R14 (which R20 uses),
 the hand-off package (`make handoff`), the sign-off with the release bars,
@@ -364,14 +410,14 @@ bench and cases (eleven runs, coverage 99.1% of lines, mutants 29 of 30 and
 19 of 20, eight fault patches of the changed logic caught), CI on the patched
 copy, the validity patch with its bench run (`+test=invalid`, failing on
 the RTL without it at both lane counts), the functional patch proved equal
-to the resynthesized RTL, and the layout of R33 through GDS with its views
+to the resynthesized RTL, and the layout of R36 through GDS with its views
 (release 1.0's pins with antenna areas), signed off with the release bars,
 with its own checks, the frozen check and the ECO's bounds, and the scan
 simulation of its final netlist.
 
 Open, and known weaknesses:
 
-- The ECO moved 163 cells of release 1.0 aside, by a few um each, to make
+- The ECO moved 159 cells of release 1.0 aside, by a few um each, to make
   room for its new cells and the repair stage's buffers; the frozen table
   lists each.
 - `repair_antennas` crashes on the ECO's databases, so the ECO places its
@@ -394,16 +440,19 @@ Open, and known weaknesses:
   all stand where the stage puts them: in R20 the 18 such buffers were
   legalized 25 to 673 um from their drivers. The ECO's repair stage makes
   room for its buffers instead (`flow/eco1_room.tcl`).
-- The strict antenna deck (`make antenna-strict`, an own check of the
-  derivative) on the GDS of R20 and of R22 marks the same four nets, each into an SRAM input,
-  with cumulative ratios of 200.1, 208.1, 208.4 and 270.8 against the
-  limit of 200. The help lets a ratio up to 220 stand; the net at 270.8
-  into `u_fft/u_fft_bank1` (gate at x = 1,110.6 um, y = 947 um) does not,
-  and no diode has been added for it (run records "R22", section 6, and
-  "Strict antenna check on R20's GDS"). The check fails on both, and on R33
-  (`make antenna-strict BUILD_DIR=build/eco1` at commit 68bdd91) it marks
-  the same four nets at the same ratios.
-- The kit's density deck on the GDS of R20 and R22: Activ 34.2% (minimum
+- `flow/sram_diodes.tcl` repeats the net-signature procedure of the repair
+  and clock ECO scripts instead of sharing it, since a shared file would
+  change the inputs of the derivative's stages.
+- The strict antenna deck (`make antenna-strict`, an own check of every
+  release) passes R35 and R36 with three nets into SRAM inputs at
+  cumulative ratios of 200.1, 208.1 and 208.4, over the kit's limit of 200
+  and under the bar of 220, without a diode. On R20, R22 and R33 it also
+  marked the net into B_ADDR[7] of `u_fft/u_fft_bank1` at 270.8, which now
+  has a diode at its pin (run records "Strict antenna check on R20's GDS"
+  and "R35 and R36"). The diode list of release 1.x is fixed from R20's
+  deck, and no diode stands at the other 1,969 SRAM inputs.
+- The kit's density deck on the GDS of R20 and R22 (not run on R35 or
+  R36): Activ 34.2% (minimum
   35%), Metal1 to Metal5 18% to 32% (minimum 35%), TopMetal1 5.9% and
   TopMetal2 0% (minimum 25%). The macro carries no metal or active fill;
   the chip's fill must cover its area (choshi-TSYNC Integration Notes,
