@@ -175,6 +175,13 @@ those of the build folder byte for byte, and ``make eco1-frozen`` found
 the committed exceptions up to date. The derivative's sequence
 (``make l2-signoff``) was not run.
 
+The kit's antenna deck with the three edits of the strict check, written
+by ``sed`` outside the project and run by ``klayout -b`` on the GDS of R35
+and of R36 in the build folder, took about 8 minutes each and wrote 26
+markers each, at the gates of the three nets of section 3 (x = 1,208.2,
+1,361.5, 1,514.4 and 1,516.0 um), with a highest cumulative ratio of 208.4.
+None lies at the gate of B_ADDR<7> (x = 1,110.6 um).
+
 ``.ci/run`` on a clean clone of c522243 with an empty HOME ended
 "12 passed, 0 failed" in 52 minutes, beside the sign-off runs.
 
